@@ -28,24 +28,33 @@ foreach iterm $sram_pins {
 }
 puts "cts: [llength $sram_pins] SRAM clock pins held off the tree"
 
+# WEST REGISTERS
+# The registers beside the west pins are far from the others, and the tree builder hung them on
+# 100 ps of clock wire. They leave the net as well, and join a leaf once the tree is built, so
+# that they share the tree's common path with the other port registers.
+set west_pins {}
+foreach iterm [$clock_net getITerms] {
+    foreach pattern [expr {[info exists west_registers] ? $west_registers : {}}] {
+        if {[string match $pattern [[$iterm getInst] getName]]} {
+            lappend west_pins $iterm
+            break
+        }
+    }
+}
+foreach iterm $west_pins {
+    $iterm disconnect
+}
+puts "cts: [llength $west_pins] west register clock pins held off the tree"
+
 # EARLY CLOCK PINS
 # A pipe's registers sit a whole tree behind its clock pin, and the register clock's a register
 # and a tree behind the divider. Those pins leave the net too, and are fed from an early branch
-# once the tree is built. So are the registers beside the west pins, whose leaf the tree builder
-# hung on 100 ps of clock wire, more than their ports' hold and setup allowed together.
-proc early_register {name} {
-    foreach pattern [concat [expr {[info exists ::divider_register] ? $::divider_register : {}}] \
-            [expr {[info exists ::west_registers] ? $::west_registers : {}}]] {
-        if {[string match $pattern $name]} {
-            return 1
-        }
-    }
-    return 0
-}
+# once the tree is built.
 set early_pins {}
 foreach iterm [$clock_net getITerms] {
     set inst [$iterm getInst]
-    if {[[$inst getMaster] getName] in $blocks || [early_register [$inst getName]]} {
+    if {[[$inst getMaster] getName] in $blocks
+            || ([info exists divider_register] && [string match $divider_register [$inst getName]])} {
         lappend early_pins $iterm
     }
 }
@@ -75,6 +84,37 @@ foreach clock [all_clocks] {
     if {[get_property $clock is_generated]} {
         unset_dont_touch [get_nets -of_objects [get_property $clock sources]]
     }
+}
+
+# GENERATED CLOCK ROOTS
+# The tree builder takes the register clock's mux for a clock gate and clones it for a far group
+# of sinks, and the clone's net then gets no tree. A buffer after the mux gives the tree builder
+# one root net to build, whatever the spread of its sinks.
+foreach clock [all_clocks] {
+    if {![get_property $clock is_generated]} continue
+    foreach source [get_property $clock sources] {
+        set driver [sta::sta_to_db_inst [get_cells -of_objects $source]]
+        set net [[$driver getFirstOutput] getNet]
+        set name [string map {. _ \\ {} [ _ ] _ $ _} [$net getName]]
+        set root [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] clkbuf_${name}_root]
+        set root_net [odb::dbNet_create $block clknet_${name}_root]
+        $root_net setSigType CLOCK
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $root_net
+            }
+        }
+        [$root findITerm A] connect $net
+        [$root findITerm Y] connect $root_net
+        $root setLocation {*}[$driver getLocation]
+        $root setPlacementStatus PLACED
+        puts "cts: [$net getName] gets a root buffer"
+        set roots_added 1
+    }
+}
+if {[info exists roots_added]} {
+    detailed_placement
 }
 
 # TREE
@@ -110,6 +150,13 @@ foreach clock [all_clocks] {
     }
 }
 
+# LONG CLOCK WIRES
+# Routed, some gated slot trees' nets came out near 180 um, twice their estimate, with a 417 ps
+# slew at their far leaves. Such levels are split at a shorter length than the buffer allows.
+if {[info exists clock_max_wire]} {
+    repair_clock_nets -max_wire_length $clock_max_wire
+}
+
 # SRAM CLOCK PINS ON THE REGISTER TREE
 # Each SRAM gets a buffer of its own beside its clock pins, driven from the net above the nearest
 # leaf of the ungated tree, so that it is clocked at leaf depth. Hung on the leaves directly, four
@@ -139,21 +186,26 @@ foreach net [$block getNets] {
         lappend leaves [list {*}[[$driver getInst] getLocation] [$driver getInst]]
     }
 }
+proc nearest_leaf {x y} {
+    set best_distance inf
+    foreach leaf $::leaves {
+        lassign $leaf leaf_x leaf_y leaf_buffer
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best $leaf_buffer
+        }
+    }
+    return $best
+}
+
 set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
 set sram_buffers {}
 foreach iterm $sram_pins {
     set sram [$iterm getInst]
     lassign [$iterm getAvgXY] found x y
     if {![dict exists $sram_buffers $sram]} {
-        set best_distance inf
-        foreach leaf $leaves {
-            lassign $leaf leaf_x leaf_y leaf_buffer
-            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-            if {$distance < $best_distance} {
-                set best_distance $distance
-                set best $leaf_buffer
-            }
-        }
+        set best [nearest_leaf $x $y]
         set name [string map {. _ \\ {} [ _ ] _} [$sram getName]]
         set buffer [odb::dbInst_create $block $sram_buffer_master clkbuf_sram_$name]
         set net [odb::dbNet_create $block clknet_sram_$name]
@@ -171,6 +223,29 @@ foreach iterm $sram_pins {
         puts "cts: [$sram getName] clocked beside [$best getName]"
     }
     $iterm connect [dict get $sram_buffers $sram]
+}
+
+# WEST REGISTERS ON A LEAF
+# The register tree has no leaf within 200 um of the west pins, and a branch to them there came
+# 120 ps late. The registers move to the nearest leaf instead and join it, and their ports' wires
+# are buffered by repair below. The ports keep 200 ps of window, which covers that wire.
+if {[llength $west_pins]} {
+    set x 0
+    set y 0
+    foreach iterm $west_pins {
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set x [expr {$x + $pin_x / [llength $west_pins]}]
+        set y [expr {$y + $pin_y / [llength $west_pins]}]
+    }
+    set best [nearest_leaf $x $y]
+    lassign [$best getLocation] leaf_x leaf_y
+    foreach iterm $west_pins {
+        set register [$iterm getInst]
+        $register setLocation $leaf_x $leaf_y
+        $register setPlacementStatus PLACED
+        $iterm connect [[$best findITerm Y] getNet]
+    }
+    puts "cts: [llength $west_pins] west registers moved to [$best getName], [expr {(abs($leaf_x - $x) + abs($leaf_y - $y)) / [$block getDbUnitsPerMicron]}] um away"
 }
 
 detailed_placement
@@ -369,16 +444,11 @@ if {[llength $early_pins]} {
     $early_buffer setPlacementStatus PLACED
     set pipe_pins {}
     set divider_pins {}
-    set west_pins {}
     foreach iterm $early_pins {
         set inst [$iterm getInst]
         set pin [$inst getName]/[[$iterm getMTerm] getName]
         set name [string map {. _ \\ {} [ _ ] _ $ _} [$inst getName]]
-        set is_west [expr {[info exists west_registers] && ![string match $divider_register [$inst getName]]
-            && ![[$inst getMaster] isBlock] && $iterm ni $bypass_pins}]
-        if {$is_west} {
-            set name west_registers
-        } elseif {![[$inst getMaster] isBlock]} {
+        if {![[$inst getMaster] isBlock]} {
             set name clock_divider
         }
         set buffer [$block findInst clkbuf_early_$name]
@@ -398,8 +468,6 @@ if {[llength $early_pins]} {
         $iterm connect [[$buffer findITerm Y] getNet]
         if {[[$inst getMaster] isBlock]} {
             lappend pipe_pins $pin
-        } elseif {$is_west} {
-            lappend west_pins $pin
         } else {
             lappend divider_pins $pin
         }
@@ -446,12 +514,6 @@ if {[llength $early_pins]} {
     set early [expr {$registers - [mean_arrival $divided_clock]}]
     if {$early > 5e-12} {
         add_delay $divider_pins $early clock_divider
-    }
-    if {[llength $west_pins]} {
-        set early [expr {$registers - [arrival [lindex $west_pins 0]]}]
-        if {$early > 5e-12} {
-            add_delay [list clkbuf_early_west_registers/A] $early west_registers
-        }
     }
     # LATE GATED BRANCHES
     # A clock gate's subtree hangs below a leaf of the register tree, so the registers behind a
@@ -519,11 +581,22 @@ if {[llength $early_pins]} {
     read_sdc constraints/$level.func.sdc
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
+
+    # Legalization spreads the delay stages, which left the register clock 42 ps early once.
+    if {[info exists divided_clock]} {
+        set early [expr {[mean_arrival $clock_port] - [mean_arrival $divided_clock]}]
+        if {$early > 10e-12} {
+            add_delay $divider_pins $early clock_divider_trim
+            detailed_placement
+            estimate_parasitics -placement
+        }
+    }
     foreach pin $pipe_pins {
         puts [format "cts: %s at %.1f ps, its registers at about %.1f ps" $pin \
             [expr {[arrival $pin] * 1e12}] [expr {([arrival $pin] + $pipe_insertion) * 1e12}]]
     }
-    foreach pin $west_pins {
+    foreach iterm $west_pins {
+        set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
         puts [format "cts: %s at %.1f ps" $pin [expr {[arrival $pin] * 1e12}]]
     }
     puts [format "cts: registers at %.1f ps, register clock at %.1f ps" \

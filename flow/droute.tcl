@@ -32,6 +32,9 @@ write_spef $build/5_2_route.spef
 foreach corner $repair_corners {
     read_spef -corner $corner $build/5_2_route.spef
 }
+# Read again on the extracted parasitics, on which the port budgets pick their reference pins.
+read_sdc constraints/$level.func.sdc
+set_propagated_clock [all_clocks]
 
 # REPORTS
 set summary $build/reports/5_2_route_summary.txt

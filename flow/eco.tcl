@@ -6,13 +6,15 @@ set block [ord::get_db_block]
 source flow/corners.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7_75t_*}
 
+# The SDC is read after the SPEF, because the port budgets pick their reference pins on the
+# parasitics in memory when it is read.
 set ::clock_tree_built 1
-read_sdc constraints/$level.func.sdc
-set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 foreach corner $repair_corners {
     read_spef -corner $corner $build/5_2_route.spef
 }
+read_sdc constraints/$level.func.sdc
+set_propagated_clock [all_clocks]
 
 # VIOLATIONS ON THE ROUTED DATABASE
 proc report_state {file} {
@@ -126,4 +128,6 @@ write_spef $build/5_3_eco.spef
 foreach corner $repair_corners {
     read_spef -corner $corner $build/5_3_eco.spef
 }
+read_sdc constraints/$level.func.sdc
+set_propagated_clock [all_clocks]
 report_state $build/reports/5_3_eco_after.txt

@@ -74,6 +74,9 @@ if {![file exists $build/6_final.spef]} {
 foreach corner $corners {
     read_spef -corner $corner $build/6_final.spef
 }
+# Read again on the extracted parasitics, on which the port budgets pick their reference pins.
+read_sdc constraints/$level.func.sdc
+set_propagated_clock [all_clocks]
 
 # REPORTS
 set summary $build/reports/6_final_summary.txt

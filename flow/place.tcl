@@ -167,6 +167,16 @@ foreach port {scan_en test_mode} {
         -buffer_name ${port}_buffer
 }
 
+# TIE CELLS
+# Synthesis gives each constant one tie cell, and repair_design leaves tie nets alone. At the top
+# one TIELO drove the constant outputs' port buffers at an 833 ps slew, so there each load gets
+# a tie cell of its own.
+if {[info exists split_ties] && $split_ties} {
+    foreach tie {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
+        repair_tie_fanout -separation 1.0 $tie
+    }
+}
+
 # REPAIR
 # Case analysis hides the scan_en and test_mode nets from repair_design, and scan_en alone
 # reaches some 4,000 SE pins. Those two nets are repaired with the case lifted, because

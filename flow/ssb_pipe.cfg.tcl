@@ -65,3 +65,6 @@ set hold_buffer_percent 60
 
 # GLOBAL ROUTE
 set route_adjustment 0.25
+
+# ECO
+set eco_slew_margin 15              ;# percent; the reroute of run p13 left four pins 0.9 ps over at 5

@@ -41,6 +41,7 @@ set pdn_macro_grids {
 }
 
 # PLACEMENT
+set split_ties 1                     ;# one tie cell a load
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.60
@@ -56,6 +57,7 @@ set repair_corners {SS FF}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_wire_layer M5
+set clock_max_wire 100.0             ;# um, split below the buffers' own limit of 151
 set sram_clock_pins {fakeram7_256x256/clk}
 set sram_clock_buffer BUFx12_ASAP7_75t_L
 set cts_setup_margin 25.0            ;# ps
