@@ -19,6 +19,7 @@ help:
 	@echo "make vt-share     SLVT share of the placed levels (at most 28%)"
 	@echo "make scan-pipe    scan shift through every chain (scan-top, scan-faults)"
 	@echo "make gds-top      both levels to GDS (final-pipe, views-pipe, gds-pipe on the way)"
+	@echo "make grid-drop-top  the top's grid-only IR drop at the floorplan"
 	@echo "make signoff      both levels to GDS, signoff at each level, then our own scripts"
 
 # FUNCTION

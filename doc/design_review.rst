@@ -61,7 +61,7 @@ The plan was reviewed before design work by readers who had only the requirement
      - With one source point a bump, the top's static drop read about 2.4% against its 2.0% share.
      - medium
      - Each bump is given as the points on the M9 straps under its pad, straps of about 1.6 um, and a grid-only drop at the first top floorplan.
-     - the top's ``ir`` check on run t11 (fails: 7.79% on VDD, with each pipe's power fed at its centre, listed in ``signoff/pending``); the grid-only drop run was not made
+     - the grid-only drop at the top floorplan (``make grid-drop-top``, record Top grid drop): 1.69% on VDD and 1.97% on VSS with each pipe's power spread over its pins, 7.34% and 6.86% with it fed at the pipe's centre line as the ``ir`` check feeds it; the top's ``ir`` check (fails: 7.79% on VDD in run t11, listed in ``signoff/pending``)
    * - R11
      - With the pipe's clock pin balanced to the top's registers, the pipe's output registers clocked about 200 ps late, and the tap path came to 380 ps against 320.
      - high

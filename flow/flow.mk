@@ -2,11 +2,12 @@ SHELL := /bin/bash
 # Thread counts are fixed, because the router's results repeat only at one count.
 OPENROAD := env QT_QPA_PLATFORM=offscreen THREADS=4 openroad -exit -no_init -threads 4
 OPENROAD_ROUTE := env QT_QPA_PLATFORM=offscreen THREADS=12 openroad -exit -no_init -threads 12
+OPENROAD_ONE := env QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 1
 YOSYS := yosys -c
 
 .PHONY: synth-pipe floorplan-pipe pdn-pipe place-pipe cts-pipe groute-pipe droute-pipe eco-pipe views-pipe
 .PHONY: synth-top floorplan-top pdn-top place-top cts-top groute-top droute-top eco-top
-.PHONY: ci-place floorplan-faults clean-pipe clean-top
+.PHONY: ci-place floorplan-faults grid-drop-top clean-pipe clean-top
 
 # STAGES OF A LEVEL
 # $(1) is the short name of the level, $(2) the design, $(3) the target that writes the views of
@@ -72,5 +73,11 @@ ci-place:
 # Faults planted in copies of the placed pipe, each of which the floorplan check must catch.
 floorplan-faults: place-pipe
 	bash tests/floorplan/run.sh --faults build/ssb_pipe/3_place.odb
+
+# GRID-ONLY DROP
+# The top's grid on its own, with each pipe loaded as sign-off loads it and spread over its pins.
+grid-drop-top: pdn-top
+	$(OPENROAD_ONE) flow/grid_drop.tcl
+	GRID_PIPE_LOAD=spread $(OPENROAD_ONE) flow/grid_drop.tcl
 
 include flow/final.mk

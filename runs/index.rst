@@ -160,6 +160,17 @@ One row a run that reached a stage and was read. Slacks are at SS (0.63 V, 100 C
      - 0
      - 22,673 at global route
      - 3,432 at sign-off
+   * - p14
+     - pipe
+     - 5a6cfb2, flow 5aaabc6
+     - ECO, extracted; whole sign-off
+     - +17.7; +17.6
+     - 0.0; 0.0
+     - +8.2; +8.2
+     - 0
+     - 0
+     - 22,814 at sign-off
+     - 3,432 at sign-off
    * - t1
      - top
      - 5e2c6e1
