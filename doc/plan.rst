@@ -149,11 +149,14 @@ Clock tree of the top
 
 The tree builder balances a hardened block's clock pin against the registers by the insertion delay in the block's view, and it builds the ``clk_reg`` tree from the mux output with no regard for the divider's own latency. Both came out hundreds of picoseconds apart in a first top tree (7,002 hold endpoints at FF), so we build the top's tree in three steps:
 
-- The four pipes' clock pins, the divider register, the bypass mux's ``clk`` input, the registers beside the west pins and the two SRAMs leave the clock net, and the tree builder builds the ``clk`` register tree and the ``clk_reg`` tree.
-- An early branch from the clock port feeds one buffer beside each pipe's clock pin, one shared by the divider register and the bypass mux, and one for the west registers, buffered along its length.
-- At SS, with propagated clocks, chains of BUFx4 delay the register tree until it is as late as the latest pipe's registers, and then each pipe, the divider and the west registers until each pipe's clock pin is ahead of the top's mean register arrival by the pipe's insertion (midway between its view's early and late clock tree paths), and the ``clk_reg`` registers' mean matches the ``clk`` registers'.
+- The four pipes' clock pins, the divider register, the bypass mux's ``clk`` input, the registers beside the west pins and the two SRAMs leave the clock net. A root buffer is put after the bypass mux, and the tree builder builds the ``clk`` register tree and the ``clk_reg`` tree from it.
+- An early branch from the clock port feeds one buffer beside each pipe's clock pin and one shared by the divider register and the bypass mux.
+- At SS, with propagated clocks, chains of BUFx4 delay the register tree until it is as late as the latest pipe's registers, and then each pipe and the divider until each pipe's clock pin is ahead of the top's mean register arrival by the pipe's insertion (midway between its view's early and late clock tree paths), and the ``clk_reg`` registers' mean matches the ``clk`` registers'.
+- A ``clk_reg`` leaf that comes more than 20 ps after its domain's mean is fed from the root net beside the mux and delayed to the mean. The west registers get a branch of their own, repeated every 60 um, that starts at the input of the nearest register leaf, or as many levels further up the tree as it takes to reach them no later than the mean, and is then delayed to the mean.
 
-Pipe 3 lies some 700 um from the clock port, so the early branch reaches it about 110 ps after pipe 0. Balancing to the mean pipe left it that late in flat timing, which is why the latest pipe sets the pace. The bypass input shares the divider's branch, so that in test mode the register domain is clocked a divider's clock-to-output ahead of func, and not behind the 31 delay buffers that the tree builder had put in front of the mux in run t10 (shift-mode hold -503 ps). The tree builder still clones the mux, and the clone's subtree moves back onto the mux's own net after the tree, because the clone carries no generated clock. The divider register is then some 300 ps ahead of the ``clk`` registers, so the few paths from it to ``clk`` registers get hold buffers, and it is left off the scan chains, since its output is a clock net that hold repair does not touch. A clock gate listed in the configuration (the reorder buffer's return gate) moves to the early branch as well if its registers come more than 20 ps after the mean. The top's scan chains are stitched again after the tree, one clock leaf after another, because chains stitched by distance alone joined leaves up to 60 ps apart (4,373 hold endpoints before repair, 1,328 after the new order).
+Pipe 3 lies some 700 um from the clock port, so the early branch reaches it about 110 ps after pipe 0. Balancing to the mean pipe left it that late in flat timing, which is why the latest pipe sets the pace. The bypass input shares the divider's branch, so that in test mode the register domain is clocked a divider's clock-to-output ahead of func, and not behind the 31 delay buffers that the tree builder had put in front of the mux in run t10 (shift-mode hold -503 ps). Without the root buffer the tree builder took the mux for a clock gate and cloned it for the 209 registers some 270 um east of it, and gave the clone's net no tree (run t11, 259 ps of port-register spread). The divider register is some 300 ps ahead of the ``clk`` registers, so the few paths from it to ``clk`` registers get hold buffers, and it is left off the scan chains, since its output is a clock net that hold repair does not touch. A clock gate listed in the configuration (the reorder buffer's return gate) moves to the early branch as well if its registers come more than 20 ps after the mean. The top's scan chains are stitched again after the tree, one clock leaf after another, because chains stitched by distance alone joined leaves up to 60 ps apart (4,373 hold endpoints before repair, 1,328 after the new order).
+
+The window of a west port is tight. ``rst_n`` and ``clk_reg_phase`` have 200 ps between their minimum and maximum budgets, and a path from a port gets no clock reconvergence credit, so the derates of both clock paths (5% of some 640 ps each) come off it twice. The west registers' clock must therefore lie within a few picoseconds of the mean at every corner. The registers stay beside their pins, since 270 um of wire to the nearest leaf cost 220 ps of the window in a trial (run t12, first tree). In run t11 they hung on the early branch behind 25 BUFx4 stages and came 35 ps late after routing, and hold missed by 158 ps at SS.
 
 Floorplan
 ---------

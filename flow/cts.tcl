@@ -29,9 +29,9 @@ foreach iterm $sram_pins {
 puts "cts: [llength $sram_pins] SRAM clock pins held off the tree"
 
 # WEST REGISTERS
-# The registers beside the west pins are far from the others, and the tree builder hung them on
-# 100 ps of clock wire. They leave the net as well, and join a leaf once the tree is built, so
-# that they share the tree's common path with the other port registers.
+# The registers beside the west pins lie some 270 um from the nearest leaf, and the tree builder
+# hung them on 100 ps of clock wire. They leave the net as well and get a branch of their own
+# once the tree is built.
 set west_pins {}
 foreach iterm [$clock_net getITerms] {
     foreach pattern [expr {[info exists west_registers] ? $west_registers : {}}] {
@@ -171,24 +171,28 @@ proc ungated {net} {
     }
     return 1
 }
-set leaves {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || $net eq $clock_net} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} continue
-    set registers 0
-    foreach iterm [$net getITerms] {
-        if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-            incr registers
+proc register_leaves {} {
+    set leaves {}
+    foreach net [$::block getNets] {
+        if {[$net getSigType] ne "CLOCK" || $net eq $::clock_net} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} continue
+        set registers 0
+        foreach iterm [$net getITerms] {
+            if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+                incr registers
+            }
+        }
+        if {$registers && [ungated $net]} {
+            lappend leaves [list {*}[[$driver getInst] getLocation] [$driver getInst]]
         }
     }
-    if {$registers && [ungated $net]} {
-        lappend leaves [list {*}[[$driver getInst] getLocation] [$driver getInst]]
-    }
+    return $leaves
 }
-proc nearest_leaf {x y} {
+
+proc nearest_leaf {leaves x y} {
     set best_distance inf
-    foreach leaf $::leaves {
+    foreach leaf $leaves {
         lassign $leaf leaf_x leaf_y leaf_buffer
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$distance < $best_distance} {
@@ -199,13 +203,14 @@ proc nearest_leaf {x y} {
     return $best
 }
 
+set sram_leaves [register_leaves]
 set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
 set sram_buffers {}
 foreach iterm $sram_pins {
     set sram [$iterm getInst]
     lassign [$iterm getAvgXY] found x y
     if {![dict exists $sram_buffers $sram]} {
-        set best [nearest_leaf $x $y]
+        set best [nearest_leaf $sram_leaves $x $y]
         set name [string map {. _ \\ {} [ _ ] _} [$sram getName]]
         set buffer [odb::dbInst_create $block $sram_buffer_master clkbuf_sram_$name]
         set net [odb::dbNet_create $block clknet_sram_$name]
@@ -223,29 +228,6 @@ foreach iterm $sram_pins {
         puts "cts: [$sram getName] clocked beside [$best getName]"
     }
     $iterm connect [dict get $sram_buffers $sram]
-}
-
-# WEST REGISTERS ON A LEAF
-# The register tree has no leaf within 200 um of the west pins, and a branch to them there came
-# 120 ps late. The registers move to the nearest leaf instead and join it, and their ports' wires
-# are buffered by repair below. The ports keep 200 ps of window, which covers that wire.
-if {[llength $west_pins]} {
-    set x 0
-    set y 0
-    foreach iterm $west_pins {
-        lassign [$iterm getAvgXY] found pin_x pin_y
-        set x [expr {$x + $pin_x / [llength $west_pins]}]
-        set y [expr {$y + $pin_y / [llength $west_pins]}]
-    }
-    set best [nearest_leaf $x $y]
-    lassign [$best getLocation] leaf_x leaf_y
-    foreach iterm $west_pins {
-        set register [$iterm getInst]
-        $register setLocation $leaf_x $leaf_y
-        $register setPlacementStatus PLACED
-        $iterm connect [[$best findITerm Y] getNet]
-    }
-    puts "cts: [llength $west_pins] west registers moved to [$best getName], [expr {(abs($leaf_x - $x) + abs($leaf_y - $y)) / [$block getDbUnitsPerMicron]}] um away"
 }
 
 detailed_placement
@@ -400,10 +382,11 @@ estimate_parasitics -placement
 # tree, the pipes and the divider are then delayed against each other until the pipes' registers
 # and the register clock's registers are clocked with the block clock's registers, at the slow
 # corner.
-proc arrival {pin} {
+proc arrival {pin {clock {}}} {
     sta::worst_slack_cmd max
     set vertex [lindex [[get_pins $pin] vertices] 0]
-    return [dict get [::clock_arrival::at_vertex $vertex rise] $::clock_port SS]
+    set clock [expr {$clock eq "" ? $::clock_port : $clock}]
+    return [dict get [::clock_arrival::at_vertex $vertex rise] $clock SS]
 }
 
 proc mean_arrival {clock} {
@@ -417,19 +400,52 @@ proc mean_arrival {clock} {
 }
 
 # Buffers go in front of the pins until their arrival has grown by the delay asked for.
-proc add_delay {pins delay name} {
-    set start [arrival [lindex $pins 0]]
+proc add_delay {pins delay name {clock {}}} {
+    set start [arrival [lindex $pins 0] $clock]
     set stage 0
-    while {[arrival [lindex $pins 0]] - $start < $delay - 5e-12} {
+    while {[arrival [lindex $pins 0] $clock] - $start < $delay - 5e-12} {
         if {$stage == 40} {
-            error "$name: 40 stages added [expr {([arrival [lindex $pins 0]] - $start) * 1e12}] ps"
+            error "$name: 40 stages added [expr {([arrival [lindex $pins 0] $clock] - $start) * 1e12}] ps"
         }
         insert_buffer -buffer_cell $::delay_buffer -load_pins [get_pins $pins] \
             -buffer_name ${name}_delay_[incr stage] -net_name ${name}_delay_$stage
         estimate_parasitics -placement
     }
     puts [format "cts: %s delayed by %.1f ps in %d stages" $name \
-        [expr {([arrival [lindex $pins 0]] - $start) * 1e12}] $stage]
+        [expr {([arrival [lindex $pins 0] $clock] - $start) * 1e12}] $stage]
+}
+
+# A branch of repeaters from a net of the tree to the west registers, built anew at each call.
+proc west_branch {tap x y} {
+    foreach inst [$::block getInsts] {
+        if {[string match clkbuf_west_* [$inst getName]]} {
+            set net [[$inst findITerm Y] getNet]
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+        }
+    }
+    set master [[ord::get_db] findMaster $::sram_clock_buffer]
+    lassign [[[$tap getFirstOutput] getInst] getLocation] from_x from_y
+    set length [expr {(abs($x - $from_x) + abs($y - $from_y)) / double([$::block getDbUnitsPerMicron])}]
+    set stages [expr {max(1, int(ceil($length / $::west_repeater_distance)))}]
+    set net $tap
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+        set buffer [odb::dbInst_create $::block $master clkbuf_west_$stage]
+        set next [odb::dbNet_create $::block clknet_west_$stage]
+        $next setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $next
+        set fraction [expr {double($stage) / $stages}]
+        $buffer setLocation [expr {round($from_x + $fraction * ($x - $from_x))}] \
+            [expr {round($from_y + $fraction * ($y - $from_y))}]
+        $buffer setPlacementStatus PLACED
+        set net $next
+    }
+    foreach iterm $::west_pins {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    estimate_parasitics -placement
 }
 
 if {[llength $early_pins]} {
@@ -575,6 +591,74 @@ if {[llength $early_pins]} {
             puts [format "cts: %s moved to the early branch, its registers now %.1f ps from the mean" \
                 $gate [expr {($late - $registers) * 1e12}]]
         }
+    }
+
+    # LATE LEAVES OF THE REGISTER CLOCK
+    # Its tree reaches the registers beside the mux, at the west edge, over a chain of wire
+    # buffers, up to 200 ps after the others. Such a leaf is fed from the root net beside it
+    # instead, and delayed to the domain's mean.
+    if {[info exists divided_clock]} {
+        set root_net [[$block findInst clkbuf_${divided_clock}_root] findITerm Y]
+        set root_net [$root_net getNet]
+        set mean [mean_arrival $divided_clock]
+        set register_leaves {}
+        foreach inst [$block getInsts] {
+            if {[string match clkbuf_leaf_*_clknet_${divided_clock}_root [$inst getName]]} {
+                lappend register_leaves [$inst getName]
+            }
+        }
+        foreach name $register_leaves {
+            set inst [$block findInst $name]
+            set sink {}
+            foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+                if {[[$iterm getMTerm] getName] eq "CLK"} {
+                    set sink [[$iterm getInst] getName]/CLK
+                    break
+                }
+            }
+            if {$sink eq "" || [arrival $sink $divided_clock] - $mean < 20e-12} continue
+            set late [expr {[arrival $sink $divided_clock] - $mean}]
+            [$inst findITerm A] disconnect
+            [$inst findITerm A] connect $root_net
+            remove_dead_buffers
+            estimate_parasitics -placement
+            set early [expr {$mean - [arrival $sink $divided_clock]}]
+            if {$early > 5e-12} {
+                add_delay [list [$inst getName]/A] $early [$inst getName] $divided_clock
+            }
+            puts [format "cts: %s was %.1f ps late, now %.1f ps from the mean" [$inst getName] \
+                [expr {$late * 1e12}] [expr {([arrival $sink $divided_clock] - $mean) * 1e12}]]
+        }
+    }
+
+    # WEST REGISTERS
+    # Their branch starts at the nearest leaf's input and runs on repeaters to the registers. While
+    # they come late it starts one level further up the tree, and then it is delayed to the mean.
+    if {[llength $west_pins]} {
+        set x 0
+        set y 0
+        foreach iterm $west_pins {
+            lassign [$iterm getAvgXY] found pin_x pin_y
+            set x [expr {$x + $pin_x / [llength $west_pins]}]
+            set y [expr {$y + $pin_y / [llength $west_pins]}]
+        }
+        set west_pin [[[lindex $west_pins 0] getInst] getName]/CLK
+        set tap [[[nearest_leaf [register_leaves] $x $y] findITerm A] getNet]
+        west_branch $tap $x $y
+        while {[arrival $west_pin] - [mean_arrival $clock_port] > 5e-12} {
+            set driver [$tap getFirstOutput]
+            if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+            set upper [[[$driver getInst] findITerm A] getNet]
+            if {[$upper getFirstOutput] eq "NULL"} break
+            set tap $upper
+            west_branch $tap $x $y
+        }
+        set early [expr {[mean_arrival $clock_port] - [arrival $west_pin]}]
+        if {$early > 5e-12} {
+            add_delay [list clkbuf_west_1/A] $early west_registers
+        }
+        puts [format "cts: west registers tapped at %s, %.1f ps from the mean" [$tap getName] \
+            [expr {([arrival $west_pin] - [mean_arrival $clock_port]) * 1e12}]]
     }
 
     detailed_placement

@@ -65,6 +65,7 @@ set hold_margin 10.0                 ;# ps
 set hold_buffer_percent 60
 set divider_register {u_clock_div.divider*}
 set west_registers {u_clock_div.reset_seen* u_clock_div.rephase* clk_reg_phase*}
+set west_repeater_distance 60.0      ;# um
 set divided_clock clk_reg
 set early_gates {u_rob.u_return_gate.u_icg}   ;# return registers, deep below their gate
 set delay_buffer BUFx4_ASAP7_75t_L     ;# balances the early branch against the register tree
