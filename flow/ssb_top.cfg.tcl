@@ -26,18 +26,21 @@ set tap_ports {tap*_data tap*_valid tap*_interior}
 set south_ports {noc_*}
 
 # POWER
+# Sign-off's drop check feeds each pipe's power at its centre line, so M7 straps over the pipes are
+# centred on it (an offset of 4.567 um puts a pair 0.32 um either side), and M8 is dense. On the
+# grid alone this read 1.63% on VDD and 1.71% on VSS at the floorplan.
 set power_pin_layer M9
 set pdn_straps {
     {M5 0.12 0.072 5.4 0.3}
     {M6 0.288 0.096 5.4 0.513}
     {M7 0.544 0.096 10.8 2.0}
-    {M8 1.6 0.4 25.0 5.0}
+    {M8 1.6 0.4 4.2 2.0}
     {M9 1.6 0.4 25.0 5.0}
 }
 set pdn_connects {{M1 M2} {M2 M5} {M5 M6} {M6 M7 0.078} {M7 M8} {M8 M9 0.114}}
 set pdn_macro_grids {
     {fakeram7_256x256 {{M4 M5}}}
-    {ssb_pipe {{M6 M7 0.078}}}
+    {ssb_pipe {{M6 M7 0.078} {M7 M8}} {{M7 0.544 0.096 5.4 4.567}}}
 }
 
 # PLACEMENT
