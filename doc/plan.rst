@@ -207,12 +207,15 @@ The corners are the kit's SS (0.63 V, 100 C), TT and FF, with 5% OCV on cells an
      - 3,000 ps in and out in ``shift``
      - the scan paths cross the top from the west ports
 
+The top's west inputs in ``clk`` have 800 ps of input delay and a minimum of 0, both counted from the mean register clock. For ``rst_n`` that leaves a window of 200 ps for the first register. A port path gets no clock reconvergence credit, so the derates of the reference register's clock and of the first register's clock, both about 640 ps at SS, take some 160 ps of it, and uncertainty, setup and hold take another 60. On the placed top of run t12 the setup and hold slacks of ``rst_n`` into its register summed to -39 ps at SS, so no placement of that register's clock meets both. It passes only with a minimum input delay from the integration (the clock-to-output of the chip's reset register and its wire), which the requirements do not give.
+
 Lane to output register: up to about 300 um with a nine-way select, about 350 ps at SS. The SRAM read (218 ps typical, 240 ps with the derate) ends in a lane register beside its bank. The first placed run at SS, with scan flops, clock gates, OCV and uncertainty, must be within 5% of the period. Paths that miss are fixed in the RTL.
 
 Power and Vt
 ------------
 
 - The mesh is on M8 and M9, fed from the chip's bumps. VDD and VSS bumps are each on a 50 um grid, staggered, with pads of about 20 um. Sign-off gets each bump as the points on the M9 straps under its pad. Straps on M8 and M9 are about 1.6 um wide. M7 straps join the mesh to the pipes' M6 pins.
+- Sign-off's drop check feeds each pipe's power at the pipe's centre line, one point on each of its M6 pins. From the next top build, M8 straps stand at a 4.2 um pitch and the M7 straps over each pipe at 5.4 um, a pair 0.32 um either side of that line, with M7 joined to M8 there. On the grid alone at the floorplan this reads 1.63% on VDD and 1.71% on VSS with the check's loading, against 7.34% and 6.86% on the grid of runs t11 and t12 (record Top grid drop).
 - The 3% static drop is shared as 2.0% at the top and 1.0% in each pipe, since the drops of the two levels add. A grid-only drop is read at the first top floorplan.
 - SRAM power is counted at 3.0 mW a 256x128, 1.0 mW a 64x64 and 5.0 mW a 256x256.
 - LVT for flops and clock buffers, SLVT only where slack needs it, at most 28% of cells at each level.
