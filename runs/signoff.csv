@@ -18,10 +18,10 @@ ssb_top,core_area_um2,255262
 ssb_top,die_area_um2,257840
 ssb_top,excepted_endpoints,24
 ssb_top,exceptions,6
-ssb_top,hold_slack_ns,-0.158094
+ssb_top,hold_slack_ns,-0.014152
 ssb_top,period_ns,1
 ssb_top,power_mw,419.171
-ssb_top,setup_slack_ns,-0.012237
+ssb_top,setup_slack_ns,-0.059842
 ssb_top,synth_cells,33219
 ssb_top,timed_endpoints,50168
 ssb_top,wire_length_um,585996

@@ -44,7 +44,7 @@ Closed:
 - Pipe electrical: the four scan-enable slews of p13 are gone at the ECO stage's 15% margin (run p14).
 - Pipe IR drop: 0.933% on VDD (run p14), with M5 straps at 1.8 um over the line banks (`runs/pipe_grid_eco.rst`).
 - Top register clock: a root buffer after the bypass mux gives the tree builder one tree to build, and a late leaf beside the mux is fed from the root and delayed to the mean. The register domain's port registers now pass the port-skew check (259 ps of spread in t11).
-- Top hold: the west registers get a branch of their own off the register tree, balanced to the mean. Hold on `rst_n` went from -158.1 ps to -14.1 ps at SS and from -54.2 ps to -2.7 ps at FF, and every other hold endpoint of the top passes (`runs/top_t12.rst`).
+- Top hold: the west registers get a branch of their own off the register tree, balanced to the mean. Hold on `rst_n` went from -158.1 ps to -14.1 ps at SS and from -54.2 ps to -2.7 ps at FF, and it is the only hold miss in func mode (`runs/top_t12.rst`).
 - Top tie cells: each constant output's port buffer has its own tie cell, and the 833 ps tie net of t11 is gone. The slot clock trees' leaf inputs are no longer over the slew limit.
 - The grid-only drop at the top floorplan (`make grid-drop-top`, `runs/top_grid_drop.rst`): 1.69% on VDD and 1.97% on VSS with each pipe's power spread over its pins, 7.34% and 6.86% with it at the pipe's centre line, where the `ir` check puts it.
 - Our own checks beside the command (`make signoff-scripts`, each seen to fail on a bad input with `make signoff-scripts-faults`): flat timing across both levels, IR drop summed over both levels, the top's outline, floorplan and SLVT share. The scan shift simulation (`make scan-pipe`, `make scan-top`) and the four-state check run in CI or beside it.
@@ -55,7 +55,7 @@ Closed:
 Open:
 
 - Top setup: -59.8 ps at SS on 17 paths from the distributor's read-slot registers into pipe 2's input registers. Flat timing reads -138.7 ps at SS on the distributor into pipe 3's descriptor registers (t11: -41.9 ps).
-- Top hold on `rst_n`: -14.1 ps at SS, -6.2 ps at TT, -2.7 ps at FF, one endpoint. Its window cannot close at SS under the SDC as written. A port path gets no clock reconvergence credit, so the 5% derates of two clock paths of about 640 ps take some 160 ps of the 200 ps between the input's minimum and maximum delay (the plan, section Timing budgets). A minimum input delay for `rst_n` from the integration is needed.
+- Top hold on `rst_n`: -14.1 ps at SS, -6.2 ps at TT, -2.7 ps at FF, one endpoint. In shift mode at SS three AXI4-Lite handshake inputs into their registers miss as well (the four together by 38.8 ps). Its window cannot close at SS under the SDC as written. A port path gets no clock reconvergence credit, so the 5% derates of two clock paths of about 640 ps take some 160 ps of the 200 ps between the input's minimum and maximum delay (the plan, section Timing budgets). A minimum input delay for `rst_n` from the integration is needed.
 - Top slew: 112 pins over 320 ps at SS. 64 are scan-enable pins of the distributor's slot registers for pipes 2 and 3 (up to 472 ps), on nets of up to 38 loads behind one BUFx24, and 48 are logic pins up to 375 ps.
 - Top clocks: the reorder buffer's return-data registers are clocked up to 60.5 ps after the `clk` port registers' mean at SS (bar 50 ps, 105 of 861 over), and 11 distributor clock pins reach 114 ps of slew at TT (bar 60 ps).
 - Top IR drop: 7.79% on VDD and 7.23% on VSS against 2.0%, at the pipes' centre lines, where the check feeds each pipe's 95.7 mW. The drop summed over both levels fails with it. A grid with M8 at a 4.2 um pitch and M7 straps at 5.4 um centred on each pipe reads 1.63% and 1.71% on the grid alone with the check's loading, and passed the DRC deck at the floorplan stage in a scratch run (sampled windows, no routing). It is committed for the next top build and not yet built (`runs/top_grid_drop.rst`).
