@@ -122,8 +122,12 @@ if {[info exists roots_added]} {
 # A hardened block's clock pin is balanced with the insertion delay that its timing view gives,
 # which the tree builder reads from the view's clock tree path arcs.
 repair_clock_inverters
+# A level may bound the leaf clusters (cts_cluster), where the automatic choice of 50 um left
+# routed leaf nets over the clock pin slew limit.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+    -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+    {*}[expr {[info exists cts_cluster] ? [list -sink_clustering_size [lindex $cts_cluster 0] \
+        -sink_clustering_max_diameter [lindex $cts_cluster 1]] : {}}]
 
 # CLONED CLOCK MUX
 # The tree builder reaches the register clock's mux from clk as well, and clones it to give the
@@ -558,8 +562,12 @@ if {[llength $early_pins]} {
             foreach pin $sinks {
                 set late [expr {$late + [arrival $pin] / [llength $sinks]}]
             }
-            set late [expr {$late - $registers}]
-            puts [format "cts: %s drives %d registers, %.1f ps from the mean" $gate [llength $sinks] [expr {$late * 1e12}]]
+            puts [format "cts: %s drives %d registers, %.1f ps from the mean" $gate [llength $sinks] \
+                [expr {($late - $registers) * 1e12}]]
+            # The aim lies early_gate_lead ahead of the mean, for what the subtree gains from
+            # placement parasitics to extraction, which the tree step does not see.
+            set lead [expr {[info exists early_gate_lead] ? $early_gate_lead * 1e-12 : 0.0}]
+            set late [expr {$late - $registers + $lead}]
             if {$late < 20e-12} continue
 
             set target [expr {[arrival $gate/CLK] - $late}]

@@ -183,6 +183,11 @@ if {[info exists split_ties] && $split_ties} {
 # shift mode switches them.
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
+# A level may bound the fanout (repair_max_fanout), for nets whose routed wire the estimate misses:
+# at the top, scan-enable nets of 38 loads in 46 um routed to 470 ps of slew.
+if {[info exists repair_max_fanout]} {
+    set_max_fanout $repair_max_fanout [current_design]
+}
 repair_design
 read_sdc constraints/$level.func.sdc
 estimate_parasitics -placement

@@ -45,9 +45,25 @@ estimate_parasitics -global_routing
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -setup -skip_buffer_removal -repair_tns 100
+repair_timing -setup -skip_buffer_removal -repair_tns 100 \
+    -setup_margin [expr {[info exists grt_setup_margin] ? $grt_setup_margin : 0.0}]
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt
+
+# A level may repair setup once more (grt_setup_rounds), since the nets that repair touched are
+# timed on placement estimates until they are routed again: at the top, a round that ended at
+# +0.5 ps read -151.6 ps once those nets were routed.
+set rounds [expr {[info exists grt_setup_rounds] ? $grt_setup_rounds : 1}]
+for {set round 2} {$round <= $rounds} {incr round} {
+    estimate_parasitics -global_routing
+    puts "grt: setup repair round $round"
+    report_worst_slack -max -digits 1
+    global_route -start_incremental
+    repair_timing -setup -skip_buffer_removal -repair_tns 100 \
+        -setup_margin [expr {[info exists grt_setup_margin] ? $grt_setup_margin : 0.0}]
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt
+}
 check_placement -verbose
 global_connect
 

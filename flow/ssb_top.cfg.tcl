@@ -51,6 +51,7 @@ set place_density 0.60
 set scan_chains 4
 set scan_chain_avoid_ends {}
 set scan_link_limit 20.0             ;# um, longer links get a buffer
+set repair_max_fanout 24             ;# run t12: scan-enable nets of 38 loads routed to 470 ps of slew
 
 # VIEWS
 set write_abstract 0
@@ -71,6 +72,8 @@ set west_registers {u_clock_div.reset_seen* u_clock_div.rephase* clk_reg_phase*}
 set west_repeater_distance 60.0      ;# um
 set divided_clock clk_reg
 set early_gates {u_rob.u_return_gate.u_icg}   ;# return registers, deep below their gate
+set early_gate_lead 40.0             ;# ps; run t12: that subtree read 6.3 ps early at the tree, 60.5 late at sign-off
+set cts_cluster {10 30.0}            ;# sinks, um; run t12: a slot leaf of 10 sinks over 51 um, 114 ps slew at TT
 set delay_buffer BUFx4_ASAP7_75t_L     ;# balances the early branch against the register tree
 set scan_order_by_leaf 1
 set scan_exclude {u_clock_div.divider*}   ;# drives the register clock
@@ -81,6 +84,10 @@ set route_adjustment 0.25
 # The distributor's nets to the east pipes crossed the die on M2 and M3, some 300 ps over the
 # estimate at placement. The most critical tenth of the nets go to the wider layers.
 set global_route_args {-resistance_aware -critical_nets_percentage 10}
+# Run t12 lost 150 ps from the repair's end to the rerouted nets, and as much again to detailed
+# routing, on the distributor's paths into pipe 2.
+set grt_setup_margin 40.0            ;# ps
+set grt_setup_rounds 2
 
 # ECO
 set eco_slew_margin 15              ;# percent; the pipe's reroute left four pins 0.9 ps over at a margin of 5
