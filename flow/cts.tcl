@@ -525,9 +525,10 @@ if {[llength $early_pins]} {
         add_delay $roots $lag clock_tree
     }
     set registers [mean_arrival $clock_port]
+    # One delay stage is some 25 ps, so a pipe less than 15 ps early is left as it is.
     foreach pin $pipe_pins {
         set early [expr {$registers - [arrival $pin] - $pipe_insertion}]
-        if {$early > 5e-12} {
+        if {$early > 15e-12} {
             add_delay [list $pin] $early [lindex [split $pin /] 0]
         }
     }
@@ -573,10 +574,21 @@ if {[llength $early_pins]} {
             set target [expr {[arrival $gate/CLK] - $late}]
             set clock_pin [$inst findITerm CLK]
             set name [string map {. _ \\ {} [ _ ] _ $ _} $gate]
+
+            # The gate's branch starts beside the clock port on a buffer of its own. Hung on the
+            # pipes' early net, its wire to the gate made the pipes 45 ps late.
+            set root [odb::dbInst_create $block $early_master clkbuf_gate_$name]
+            set root_net [odb::dbNet_create $block clknet_gate_$name]
+            $root_net setSigType CLOCK
+            [$root findITerm A] connect $clock_net
+            [$root findITerm Y] connect $root_net
+            $root setLocation {*}[$early_buffer getLocation]
+            $root setPlacementStatus PLACED
+
             set buffer [odb::dbInst_create $block $early_master clkbuf_early_$name]
             set net [odb::dbNet_create $block clknet_early_$name]
             $net setSigType CLOCK
-            [$buffer findITerm A] connect $early_net
+            [$buffer findITerm A] connect $root_net
             [$buffer findITerm Y] connect $net
             lassign [$clock_pin getAvgXY] found x y
             $buffer setLocation $x $y
