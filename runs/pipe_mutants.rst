@@ -34,6 +34,6 @@ A monitor in a scratch bench (not kept in the repository) over all 12 runs saw t
 
 A formal run in a scratch harness (not kept in the repository) then compared each of the eight survivors (93, 102 to 107, general 3) with the design at the pipe's outputs: the ports every cycle and the SRAM pins whenever a macro is accessed. It assumed the interface rules of Interface of the stencil stream buffer: ``in_start`` exactly on the first point of a tile (section Pipe ports), a descriptor depth of at least 9 (the top drops shallower pushes, section Descriptors), ``rst_n`` low in the first cycle, ``test_mode`` and ``scan_en`` low, the same start state on both sides and the same read data from the free SRAM outputs. Facts about the design that the comparison needs (queue occupancy, pointer parity, bound copies) were proved by k-induction at depth 12 with Yices (two of them again with Z3), and the equivalence by ABC's signal correspondence at depth 8. All eight came out equivalent under those rules. The same harness found control mutant 100 different (a trace at cycle 4,109) and failed to prove a false fact planted in general mutant 28, so it can fail. For 102, 104 and 106 the differing windows also include the old tile's plane D-5 at rows 28 to 31, which are never interior either, since y exceeds 27 there.
 
-The sign-off command's own equivalence analysis left survivors 102, 103, 104 and 106 undecided at its 20 s limit a proof, and called 105 not equivalent at frame 4,099; the scratch run suggests that trace uses inputs outside the interface rules above, which the command's analysis does not assume. That was not checked further.
+The sign-off command's own equivalence analysis left survivors 102, 103, 104 and 106 undecided at its 20 s limit a proof, and called 105 not equivalent at frame 4,099; the scratch run suggests that trace uses inputs outside the interface rules above, which the command's analysis does not assume. That was not checked further. A mutants-only run with ``patience = 6`` in a scratch copy of the pipe's configuration gave every proof the same 20 s of CPU and the same verdicts, so that key does not lengthen these proofs.
 
 The design and the draw stay as they are. The miss is listed in the pending list: no legal test can tell these survivors from the design.
