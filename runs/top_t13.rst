@@ -71,7 +71,7 @@ The tighter leaf clusters put 16 or 17 leaf buffers under each inner buffer of t
 Sign-off
 --------
 
-The whole run on t13 passed 27 checks, DRC, LVS, grid, routing, equivalence, crossings, gatesim (24 of 24), mutants, coverage and IR among them. Slack, electrical and clocks are open on their pending rows, and so is the level check, since the pipe is SIGNOFF OPEN. The IR check failed only on its pending row, which had nothing left to hold: the new grid passes. That row is removed.
+The whole run on t13 passed 24 checks, DRC, LVS, grid, routing, equivalence, crossings, gatesim (24 of 24), mutants and coverage among them, and ended SIGNOFF FAIL. Slack, electrical and clocks are open on their pending rows, and so is the level check, since the pipe is SIGNOFF OPEN. The IR check failed only on its pending row, which had nothing left to hold: the new grid reads 1.84% on VDD and 1.93% on VSS, and that row is removed. The record check failed on the slacks of t12 still in ``runs/signoff.csv``. Its renewal (``--only slack --record``) was not run. The IR drop summed over both levels (``make signoff-scripts``) reads 2.77% on VDD and 2.84% on VSS against 3% and passes. Cell area at sign-off is 7,682.8 um2.
 
 .. list-table::
    :header-rows: 1
@@ -96,7 +96,7 @@ The whole run on t13 passed 27 checks, DRC, LVS, grid, routing, equivalence, cro
      - 158.7 ps (18 pins)
    * - Static drop VDD / VSS
      - 7.79% / 7.23%
-     - 1.83% / 1.93% (passes, bar 2.0%)
+     - 1.84% / 1.93% (passes, bar 2.0%)
    * - Flat setup / hold at SS (ps)
      - -138.7 / -12.3
      - -52.7 / -14.0

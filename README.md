@@ -26,11 +26,11 @@ RTL freeze is declared at commit 5a6cfb2, with the outlines below (the plan, sec
 | Outlines (frozen) | pipe about 200 x 165 um; top about three times as wide as tall | pipe die 204.174 x 154.440 um; top 880.0 x 293.0 um (3.0) | floorplans |
 | Channels between pipes | at most 12 um | 10 um | floorplan check |
 | Port-register skew at the tap ports | 5% of the period or 30 ps | pipe passes signoff `clocks`; flat across the four pipes 50.4 ps at SS, 58.8 ps at TT, 65.3 ps at FF against 50 ps (open) | signoff p14, `make flat-timing` on t13 |
-| Static IR drop | 3% a rail over both levels (1.0% pipe, 2.0% top) | pipe 0.933% VDD, 0.911% VSS; top 1.83% VDD, 1.93% VSS; summed 2.76% VDD, 2.84% VSS (from the two sign-off runs' figures; `make signoff-scripts` to be run on them) | signoff `ir`, `make signoff-scripts` |
+| Static IR drop | 3% a rail over both levels (1.0% pipe, 2.0% top) | pipe 0.933% VDD, 0.911% VSS; top 1.84% VDD, 1.93% VSS; summed 2.77% VDD, 2.84% VSS (passes) | signoff `ir`, `make signoff-scripts` |
 | DRC, LVS | no rule beyond a stock block's | pipe pass, pass; top pass, pass | signoff p14, t13 |
 | Throughput | 1.0 points a cycle a pipe | 1.0000 | bench, `test=workload` and `test=deep` |
 | Bank address to last tap | at most 7 cycles | 7 line feed, 6 the rest | RTL assertions, every bench run |
-| Cells at synthesis | pipe 24,000, top 15,000 (estimates) | pipe 17,439, top 33,225 | signoff `size`, synthesis |
+| Cells at synthesis | pipe 24,000, top 15,000 (estimates) | pipe 17,439, top 33,219 (t13) | signoff `size`, synthesis |
 | Bench | every run passes, RTL and netlists | 12 of 12 at both levels; gatesim 24 of 24 at both levels | signoff |
 | Mutants | 85% of 30, 70% of 20 in control | top passes; pipe 29 of 30, 13 of 20 (open) | signoff `mutants` |
 | Coverage | 90% of lines and branches | top 99.3% and 99.4%, pipe 100% and 100% | signoff `coverage` |
@@ -38,7 +38,7 @@ RTL freeze is declared at commit 5a6cfb2, with the outlines below (the plan, sec
 
 ## Status
 
-The design is not signed off. Both levels have been built from the checkout to GDS and through a whole `signoff run` in both modes (pipe run p14, top run t13). The pipe passes 28 checks, and only its control mutants are open (SIGNOFF OPEN). The top passes 27 checks, DRC, LVS, routing, equivalence, crossings, gatesim 24 of 24, mutants, coverage and IR among them. Its slack, electrical and clocks checks are open, and so is its level check, because the pipe is not signed off. Every miss is listed in `signoff/pending` with its figure.
+The design is not signed off. Both levels have been built from the checkout to GDS and through a whole `signoff run` in both modes (pipe run p14, top run t13). The pipe passes 28 checks, and only its control mutants are open (SIGNOFF OPEN). The top passes 24 checks, DRC, LVS, routing, equivalence, crossings, gatesim 24 of 24, mutants and coverage among them (SIGNOFF FAIL). Its slack, electrical and clocks checks are open, and so is its level check, because the pipe is not signed off. Two checks failed without a design miss: `ir` only on its pending row, which the new grid left with nothing to hold and which is now removed, and `record` because `runs/signoff.csv` still holds t12's slacks; its renewal with `signoff run --only slack --record` was not run in this session. Every miss is listed in `signoff/pending` with its figure.
 
 Closed:
 
@@ -46,12 +46,12 @@ Closed:
 - RTL of both levels at full size, frozen at 5a6cfb2. The testbench and reference model: 12 runs at both levels, among them a job of the maximum 1,023 planes and `STRAY_COUNT` driven past its saturation.
 - The flow of both levels from synthesis to GDS (`make gds-top`), with an ECO stage on each routed database, and the pipe's views (LEF, Liberty at SS, TT and FF, netlist, SPEF) from its final database, one corner a session.
 - Pipe electrical and IR drop: no slew miss at the ECO stage's 15% margin, 0.933% on VDD with M5 straps at 1.8 um over the line banks (run p14; record: runs, Pipe grid and ECO stage).
-- Top IR drop: the grid with M8 at a 4.2 um pitch and M7 straps centred on each pipe, first built in t13, reads 1.83% on VDD and 1.93% on VSS against the top's 2.0% (t12: 7.79% and 7.23%). The `ir` check passes, and its pending row is removed.
+- Top IR drop: the grid with M8 at a 4.2 um pitch and M7 straps centred on each pipe, first built in t13, reads 1.84% on VDD and 1.93% on VSS against the top's 2.0%, and the drop summed over both levels 2.77% and 2.84% against 3% (both pass) (t12: 7.79% and 7.23%). The drop is within its bar, and its pending row is removed (the run's `ir` check failed only on that row).
 - Top scan-enable slews: a fanout bound of 24 at placement leaves no scan-enable pin over the slew limit (t12: 64 such pins up to 472 ps; record: runs, Top run t13).
 - Top setup after routing: a second setup round at global route, both at a 40 ps margin, took the extracted top from -299.9 ps (TNS -14,071.7 ps) in t12 to -86.6 ps (TNS -1,167.3 ps) before the ECO stage. The distributor's paths into pipe 2 no longer miss.
 - Top register clock: a root buffer after the bypass mux and a late leaf fed from the root; the register domain's port registers pass the port-skew check.
 - Top tie cells: each constant output's port buffer has its own tie cell.
-- Our own checks beside the command (`make signoff-scripts`, each seen to fail on a bad input with `make signoff-scripts-faults`): flat timing across both levels, IR drop summed over both levels, the top's outline, floorplan and SLVT share. On p14 and t13 the outline, both floorplan checks and the SLVT shares pass, and flat timing fails, as listed below.
+- Our own checks beside the command (`make signoff-scripts`, each seen to fail on a bad input with `make signoff-scripts-faults`): flat timing across both levels, IR drop summed over both levels, the top's outline, floorplan and SLVT share. On p14 and t13 the outline, both floorplan checks and the SLVT shares and the summed IR drop pass, and flat timing fails, as listed below.
 - Scan shift simulation on the final netlists (`make scan-pipe SCAN_STAGE=6_final` on p14, `make scan-top SCAN_STAGE=6_final` on t13): all chains deliver the pattern, and the divider register is named as left off the chains.
 - `make signoff` builds both levels to GDS and runs the command at each level and then those scripts.
 
