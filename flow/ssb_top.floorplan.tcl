@@ -58,11 +58,32 @@ foreach pipe $pipes {
 # REORDER BUFFER
 # A mirrored pair at the middle of the south edge, back to back, so that each bank's 525 pins
 # face open rows. Facing one channel, their 1,050 nets overflowed it at global route.
+# The bank of the low half (return data 255 to 0) stands west, beside the pins of that half
+# (below), and the high half's bank east. Run t14 had them the other way round, by name order:
+# every return bit then crossed both banks, and 1,461 cells, 480 return registers among them,
+# filled the channel between the banks' backs, whose nets left it only over the banks (logic
+# slews up to 403 ps after the ECO stage, from drivers of 51 fF of wire).
+set low_bank [lsearch -inline -all $rob_banks *_low.*]
+set high_bank [lsearch -inline -all $rob_banks *_high.*]
+if {[llength $low_bank] != 1 || [llength $high_bank] != 1} {
+    error "expected one low and one high reorder buffer bank, found $rob_banks"
+}
 set x [expr {($die_width - 2 * $rob_width - $bank_channel) / 2}]
-place_macro -macro_name [lindex $rob_banks 0] -location [list $x $core_y0] -orientation R0
-place_macro -macro_name [lindex $rob_banks 1] -location [list [expr {$x + $rob_width + $bank_channel}] $core_y0] -orientation MY
+place_macro -macro_name $low_bank -location [list $x $core_y0] -orientation R0
+place_macro -macro_name $high_bank -location [list [expr {$x + $rob_width + $bank_channel}] $core_y0] -orientation MY
 set rob_x0 $x
 set rob_x1 [expr {$x + 2 * $rob_width + $bank_channel}]
+
+# No pin faces the channel between the banks' backs, so a cell placed there reaches its nets only
+# through the channel's north end or over the banks. A soft placement blockage keeps the global
+# placer out of it. A hard one also kept out the buffers that repair_design puts on nets across
+# both banks (their address and enables), which the legalizer then could not move the 35 um or
+# more to open rows (DPL-0036 on 46 buffers in a trial placement).
+set rob_bank_y1 [expr {[[[ord::get_db] findMaster $rob_bank] getHeight] / double($dbu) + $core_y0}]
+set bank_blockage [odb::dbBlockage_create $block \
+    [expr {round(($x + $rob_width) * $dbu)}] [expr {round($core_y0 * $dbu)}] \
+    [expr {round(($x + $rob_width + $bank_channel) * $dbu)}] [expr {round($rob_bank_y1 * $dbu)}]]
+$bank_blockage setSoft
 
 # NORTH PINS
 # Each tap port stands straight above its pipe's pin of the same bit.
