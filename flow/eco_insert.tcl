@@ -6,6 +6,7 @@ read_db $start/6_final.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source flow/corners.tcl
+source flow/reroute.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7_75t_*}
 
 # The SDC is read after the SPEF, because the port budgets pick their reference pins on the
@@ -36,11 +37,7 @@ report_state $build/reports/eco_start.txt
 # START DATABASE
 remove_fillers
 proc placement {} {
-    set cells [dict create]
-    foreach inst [$::block getInsts] {
-        dict set cells [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
-    }
-    return $cells
+    return [cell_states $::block]
 }
 set cells_before [placement]
 set nets_before [dict create]
@@ -639,76 +636,13 @@ dict for {name state} $cells_after {
         }
     }
 }
-proc destroy_wires {names} {
-    foreach name $names {
-        set net [$::block findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-}
-destroy_wires [dict keys $touched]
 puts "eco: $added cells added, $resized resized, $moved moved, [llength $removed] removed, [dict size $touched] nets changed"
 
 # An untouched pin beside a new cell can lose its access point, and the router then stops on
 # it (DRT-1231, tap_data[92]/SE in the first run). So the nets on the pins of every cell that
-# shares a row with a new or moved cell within a micron of it lose their wires too. Should the
-# router still stop, the nets that it names go as well and it runs again.
-set bins [dict create]
-set bin_width [expr {2 * $dbu}]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE"} continue
-    set box [$inst getBBox]
-    for {set bin [expr {[$box xMin] / $bin_width}]} {$bin <= [$box xMax] / $bin_width} {incr bin} {
-        dict lappend bins "[$box yMin],$bin" $inst
-    }
-}
-set neighbour_nets [dict create]
-dict for {name state} $cells_after {
-    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $state} continue
-    set box [[$block findInst $name] getBBox]
-    set low [expr {[$box xMin] - $dbu}]
-    set high [expr {[$box xMax] + $dbu}]
-    for {set bin [expr {$low / $bin_width}]} {$bin <= $high / $bin_width} {incr bin} {
-        if {![dict exists $bins "[$box yMin],$bin"]} continue
-        foreach neighbour [dict get $bins "[$box yMin],$bin"] {
-            set other [$neighbour getBBox]
-            if {[$other xMax] < $low || [$other xMin] > $high} continue
-            foreach iterm [$neighbour getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && ![$net isSpecial]} {
-                    dict set neighbour_nets [$net getName] 1
-                }
-            }
-        }
-    }
-}
-destroy_wires [dict keys $neighbour_nets]
-set touched [dict merge $touched $neighbour_nets]
-puts "eco: [dict size $neighbour_nets] nets beside the new cells rerouted with them"
-
-for {set attempt 1} {1} {incr attempt} {
-    set route_log $build/reports/eco_droute_$attempt.log
-    set route [list detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1]
-    if {![catch {tee -file $route_log $route} message]} break
-    set nets {}
-    set channel [open $route_log]
-    foreach {-> inst_name pin} [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} [read $channel]] {
-        set inst [$block findInst $inst_name]
-        if {$inst ne "NULL" && [$inst findITerm $pin] ne "NULL" && [[$inst findITerm $pin] getNet] ne "NULL"} {
-            lappend nets [[[$inst findITerm $pin] getNet] getName]
-        }
-    }
-    close $channel
-    puts "eco: detailed route stopped ($message), rerouting [llength $nets] more nets: $nets"
-    if {$attempt == 4 || ![llength $nets]} {
-        error "eco: detailed route failed: $message"
-    }
-    destroy_wires $nets
-    foreach name $nets {
-        dict set touched $name 1
-    }
-}
+# shares a row with a new or moved cell within a micron of it lose their wires too, and should
+# the router still stop, the nets that it names go as well and it runs again (flow/reroute.tcl).
+set touched [reroute $block $touched [changed_cells $cells_before $cells_after] $build/reports/eco]
 set violations [detailed_route_num_drvs]
 puts "eco: $violations routing violations"
 check_antennas -verbose

@@ -27,7 +27,7 @@ eco-synth-pipe: eco-src
 eco-route-pipe: eco-synth-pipe final-pipe
 	@flow/stage.sh ssb_pipe_eco 6_final \
 	    "$(eco_pipe)/6_final.odb $(eco_pipe)/6_final.def $(eco_pipe)/6_final.v $(eco_pipe)/6_final.spef $(eco_pipe)/ssb_pipe.lef" \
-	    "build/ssb_pipe/6_final.odb build/ssb_pipe/6_final.spef $(eco_pipe)/1_synth_tap_mask.v flow/eco_insert.tcl flow/corners.tcl $(ssb_pipe_kit) $(ssb_pipe_sdc)" \
+	    "build/ssb_pipe/6_final.odb build/ssb_pipe/6_final.spef $(eco_pipe)/1_synth_tap_mask.v flow/eco_insert.tcl flow/reroute.tcl flow/corners.tcl $(ssb_pipe_kit) $(ssb_pipe_sdc)" \
 	    $(OPENROAD) flow/eco_insert.tcl
 
 # VIEWS

@@ -1,0 +1,115 @@
+# REROUTE AFTER AN EDIT ON A ROUTED DATABASE
+# Shared by the ECO stage of each level (eco.tcl) and by the late change's insertion
+# (eco_insert.tcl). The global routes of the changed nets are already updated
+# (global_route -end_incremental).
+
+# The placement of every instance: {name {location orientation master}}.
+proc cell_states {block} {
+    set cells [dict create]
+    foreach inst [$block getInsts] {
+        dict set cells [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+    }
+    return $cells
+}
+
+# Instances that are new, or whose place, orientation or master changed.
+proc changed_cells {before after} {
+    set changed {}
+    dict for {name state} $after {
+        if {![dict exists $before $name] || [dict get $before $name] ne $state} {
+            lappend changed $name
+        }
+    }
+    return $changed
+}
+
+# Signal nets on the pins of the named instances, as a dict of names.
+proc nets_of_cells {block names} {
+    set nets [dict create]
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets [$net getName] 1
+            }
+        }
+    }
+    return $nets
+}
+
+proc destroy_wires {block names} {
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+
+# The nets in $nets and those on the pins of every cell that shares a row with a changed cell
+# within a micron of it lose their wires, and the detailed router runs. An untouched pin beside
+# a new cell can lose its access point, and the router then stops on it (DRT-1231); the nets that
+# it names then lose their wires as well and it runs again, four times at most. Returns the dict
+# of nets that were routed again. $report is the path prefix of the router's logs and DRC report.
+proc reroute {block nets changed report} {
+    set dbu [$block getDbUnitsPerMicron]
+    set bins [dict create]
+    set bin_width [expr {2 * $dbu}]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ne "CORE"} continue
+        set box [$inst getBBox]
+        for {set bin [expr {[$box xMin] / $bin_width}]} {$bin <= [$box xMax] / $bin_width} {incr bin} {
+            dict lappend bins "[$box yMin],$bin" $inst
+        }
+    }
+    set neighbours {}
+    foreach name $changed {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        set box [$inst getBBox]
+        set low [expr {[$box xMin] - $dbu}]
+        set high [expr {[$box xMax] + $dbu}]
+        for {set bin [expr {$low / $bin_width}]} {$bin <= $high / $bin_width} {incr bin} {
+            if {![dict exists $bins "[$box yMin],$bin"]} continue
+            foreach neighbour [dict get $bins "[$box yMin],$bin"] {
+                set other [$neighbour getBBox]
+                if {[$other xMax] < $low || [$other xMin] > $high} continue
+                lappend neighbours [$neighbour getName]
+            }
+        }
+    }
+    set neighbour_nets [nets_of_cells $block [lsort -unique $neighbours]]
+    set nets [dict merge $nets $neighbour_nets]
+    destroy_wires $block [dict keys $nets]
+    puts "reroute: [dict size $nets] nets, [dict size $neighbour_nets] of them on cells beside the [llength $changed] changed ones"
+    for {set attempt 1} {1} {incr attempt} {
+        set route_log ${report}_droute_$attempt.log
+        set route [list detailed_route -output_drc ${report}_drc.rpt -verbose 1]
+        if {![catch {tee -file $route_log $route} message]} break
+        set more {}
+        set channel [open $route_log]
+        foreach {-> inst_name pin} [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} [read $channel]] {
+            # The router prints the name as the database holds it, brackets escaped where the
+            # netlist escaped them. Either form is looked up.
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {\\ {}} $inst_name]]
+            }
+            if {$inst ne "NULL" && [$inst findITerm $pin] ne "NULL" && [[$inst findITerm $pin] getNet] ne "NULL"} {
+                lappend more [[[$inst findITerm $pin] getNet] getName]
+            }
+        }
+        close $channel
+        puts "reroute: detailed route stopped ($message), rerouting [llength $more] more nets: $more"
+        if {$attempt == 4 || ![llength $more]} {
+            error "reroute: detailed route failed: $message"
+        }
+        destroy_wires $block $more
+        foreach name $more {
+            dict set nets $name 1
+        }
+    }
+    return $nets
+}
