@@ -12,7 +12,8 @@ gds = "build/ssb_pipe_eco/6_final.gds"
 start = "build/ssb_pipe/6_final.odb"
 keep = ["outline", "pins", "pin_order", "placement"]
 reason = "The late change is an ECO on the signed pipe: outline, pins and macro placement stay as frozen, and only the new cells are placed. The frozen interior flags (interior_q) and their compare logic feed nothing once the new tap_interior drives its register, so the ECO stage removes them and bridges their scan links."
-# Cells of p14's database that the ECO stage removed (build/ssb_pipe_eco/reports/eco_removed.txt).
+# Cells of the start database that the ECO stage removed, written by flow/eco_except.py from
+# build/ssb_pipe_eco/reports/eco_removed.txt.
 except = [
     "u_crossbar.interior_q*",
     "_26632_", "_26634_", "_26635_", "_26636_", "_26637_", "_26638_", "_26639_", "_26641_",
