@@ -234,7 +234,7 @@ Top
 ~~~
 
 - Outline 880 x 293 um (core 877.8 x 290.8 um), three times as wide as tall. The four pipes stand in a row along the north edge with channels of 10 um (4 x 200 + 3 x 10 = 830 um, plus 25 um at each end), leaving a strip of 4 um above them for the tap port buffers, so each tap net runs straight north.
-- The two 256x256 macros sit at the middle of the south edge beside the NoC pins, with the distributor and the request generator beside them. They stand back to back, 10 um apart, so that each bank's 525 pins face open rows, where the return registers and the hold buffers on the SRAM inputs sit. Facing one channel, the 1,050 nets overflowed it at global route, and at 10 um detailed placement could not place 145 hold buffers in it. The NoC pins stand on the south edge within 160 um of the banks on either side, never under them, since the banks block M1 to M4 down to the die edge: the low half of the return data on the west, beside the bank that stores it, the high half on the east, and the other NoC pins shared between the two. Point streams run north to the middle of each pipe's south edge.
+- The two 256x256 macros sit at the middle of the south edge beside the NoC pins, with the distributor and the request generator beside them. They stand back to back, 10 um apart, so that each bank's 525 pins face open rows, where the return registers and the hold buffers on the SRAM inputs sit. Facing one channel, the 1,050 nets overflowed it at global route, and at 10 um detailed placement could not place 145 hold buffers in it. The NoC pins stand on the south edge within 160 um of the banks on either side, never under them, since the banks block M1 to M4 down to the die edge: the low half of the return data on the west, beside the bank that stores it, the high half on the east, and the other NoC pins shared between the two. The channel between the banks' backs faces no pin, so it takes a soft placement blockage. Until run t14 the banks were placed in name order, the high half's bank on the west, so every return bit crossed both banks and about 1,500 cells filled that channel. Point streams run north to the middle of each pipe's south edge.
 - Registers, divider and reset control sit in the south-west corner by the west pins. Signals use M1 to M7, and M8 and M9 carry power only.
 - Clock: a trunk from the west pin on M6 and M7 along the south band, split at the middle of the pipe row into matched paths to each pipe's clock pin at the middle of its south edge. Each pipe's clock pin is reached early by the insertion delay that the pipe's timing view gives, so the pipe's registers line up with the top's (section Clock tree of the top).
 
