@@ -143,8 +143,16 @@ set changed [changed_cells $cells_before [cell_states $block]]
 puts "eco: [llength $changed] cells new, moved or resized"
 global_route -end_incremental -congestion_report_file $build/reports/5_3_eco_congestion.rpt
 global_connect
-set rerouted [reroute $block [nets_of_cells $block $changed] $changed $build/reports/5_3_eco]
-puts "eco: [dict size $rerouted] nets rerouted"
+# A level may route the whole block again here (eco_full_reroute). Each incremental attempt that
+# stops on DRT-1231 costs a pass over the whole block, which at the top is as long as a full route.
+if {[info exists eco_full_reroute] && $eco_full_reroute} {
+    destroy_wires $block [signal_nets $block]
+    detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1
+    puts "eco: every signal wire routed again"
+} else {
+    set rerouted [reroute $block [nets_of_cells $block $changed] $changed $build/reports/5_3_eco]
+    puts "eco: [dict size $rerouted] nets rerouted"
+}
 set violations [detailed_route_num_drvs]
 puts "eco: $violations routing violations"
 check_antennas -verbose

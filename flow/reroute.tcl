@@ -39,6 +39,16 @@ proc nets_of_cells {block names} {
     return $nets
 }
 
+proc signal_nets {block} {
+    set names {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            lappend names [$net getName]
+        }
+    }
+    return $names
+}
+
 proc destroy_wires {block names} {
     foreach name $names {
         set net [$block findNet $name]
@@ -51,8 +61,9 @@ proc destroy_wires {block names} {
 # The nets in $nets and those on the pins of every cell that shares a row with a changed cell
 # within a micron of it lose their wires, and the detailed router runs. An untouched pin beside
 # a new cell can lose its access point, and the router then stops on it (DRT-1231); the nets that
-# it names then lose their wires as well and it runs again, four times at most. Returns the dict
-# of nets that were routed again. $report is the path prefix of the router's logs and DRC report.
+# it names then lose their wires as well and it runs again, four times at most. After that every
+# signal wire goes and the router runs once over the whole block. Returns the dict of nets that
+# were routed again. $report is the path prefix of the router's logs and DRC report.
 proc reroute {block nets changed report} {
     set dbu [$block getDbUnitsPerMicron]
     set bins [dict create]
@@ -83,7 +94,7 @@ proc reroute {block nets changed report} {
     set neighbour_nets [nets_of_cells $block [lsort -unique $neighbours]]
     set nets [dict merge $nets $neighbour_nets]
     destroy_wires $block [dict keys $nets]
-    puts "reroute: [dict size $nets] nets, [dict size $neighbour_nets] of them on cells beside the [llength $changed] changed ones"
+    puts "reroute: [dict size $nets] nets on the [llength $changed] changed cells and the cells beside them"
     for {set attempt 1} {1} {incr attempt} {
         set route_log ${report}_droute_$attempt.log
         set route [list detailed_route -output_drc ${report}_drc.rpt -verbose 1]
@@ -104,7 +115,11 @@ proc reroute {block nets changed report} {
         close $channel
         puts "reroute: detailed route stopped ($message), rerouting [llength $more] more nets: $more"
         if {$attempt == 4 || ![llength $more]} {
-            error "reroute: detailed route failed: $message"
+            set nets [dict create {*}[concat {*}[lmap name [signal_nets $block] {list $name 1}]]]
+            destroy_wires $block [dict keys $nets]
+            puts "reroute: every signal wire removed, the whole block routed again"
+            tee -file ${report}_droute_full.log $route
+            break
         }
         destroy_wires $block $more
         foreach name $more {
