@@ -4,7 +4,6 @@ set build build/$level
 read_db $build/5_2_route.odb
 set block [ord::get_db_block]
 source flow/corners.tcl
-source flow/reroute.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7_75t_*}
 
 # The SDC is read after the SPEF, because the port budgets pick their reference pins on the
@@ -34,7 +33,15 @@ proc report_state {file} {
 report_state $build/reports/5_3_eco_before.txt
 
 # PLACEMENT BEFORE THE EDITS
-set cells_before [cell_states $block]
+proc placement {} {
+    set cells [dict create]
+    foreach inst [$::block getInsts] {
+        dict set cells [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+    }
+    return $cells
+}
+
+set cells_before [placement]
 
 # EDITS
 # Slew is repaired with the test inputs' case lifted, as at global route. Hold and setup are
@@ -135,24 +142,24 @@ foreach inst $locked {
 check_placement -verbose
 
 # ROUTE AGAIN
-# The nets on the new, moved or resized cells and on the cells beside them in their rows lose
-# their wires and are routed again (flow/reroute.tcl), with the router's stops on pins without an
-# access point (DRT-1231) handled there. Until run t14 every signal wire went here and the whole
-# block was routed again, 80 minutes of the top's stage.
-set changed [changed_cells $cells_before [cell_states $block]]
-puts "eco: [llength $changed] cells new, moved or resized"
+# Routed incrementally, the changed nets stopped the detailed router on pins of untouched cells
+# that had lost their access points (DRT-1231). So every signal wire goes, the global routes stay,
+# and the detailed router runs once more over the whole block.
+set changed 0
+dict for {name state} [placement] {
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
+        incr changed
+    }
+}
+puts "eco: $changed cells new, moved or resized"
 global_route -end_incremental -congestion_report_file $build/reports/5_3_eco_congestion.rpt
 global_connect
-# A level may route the whole block again here (eco_full_reroute). Each incremental attempt that
-# stops on DRT-1231 costs a pass over the whole block, which at the top is as long as a full route.
-if {[info exists eco_full_reroute] && $eco_full_reroute} {
-    destroy_wires $block [signal_nets $block]
-    detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1
-    puts "eco: every signal wire routed again"
-} else {
-    set rerouted [reroute $block [nets_of_cells $block $changed] $changed $build/reports/5_3_eco]
-    puts "eco: [dict size $rerouted] nets rerouted"
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
 }
+detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1
 set violations [detailed_route_num_drvs]
 puts "eco: $violations routing violations"
 check_antennas -verbose
@@ -174,7 +181,7 @@ report_state $build/reports/5_3_eco_after.txt
 # pins ended at up to 460 ps against 320. A level may repair slew and capacitance once more on
 # the new extraction (eco_rounds). Only the nets whose pins changed lose their wires this time.
 if {[info exists eco_rounds] && $eco_rounds > 1} {
-    set cells_before [cell_states $block]
+    set cells_before [placement]
     global_route -start_incremental
     unset_case_analysis [get_ports {scan_en test_mode}]
     repair_design -slew_margin $margin -cap_margin $margin
@@ -194,11 +201,26 @@ if {[info exists eco_rounds] && $eco_rounds > 1} {
         $inst setPlacementStatus PLACED
     }
     check_placement -verbose
-    set changed [changed_cells $cells_before [cell_states $block]]
+    set touched {}
+    dict for {name state} [placement] {
+        if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
+            foreach iterm [[$block findInst $name] getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set touched [$net getName] $net
+                }
+            }
+        }
+    }
+    puts "eco: second round, [dict size $touched] nets rerouted"
     global_route -end_incremental -congestion_report_file $build/reports/5_3_eco_congestion.rpt
     global_connect
-    set rerouted [reroute $block [nets_of_cells $block $changed] $changed $build/reports/5_3_eco_2]
-    puts "eco: second round, [llength $changed] cells changed, [dict size $rerouted] nets rerouted"
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1
     set violations [detailed_route_num_drvs]
     puts "eco: $violations routing violations after the second round"
     check_antennas -verbose

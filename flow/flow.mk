@@ -56,7 +56,7 @@ droute-$(1): groute-$(1)
 
 eco-$(1): droute-$(1)
 	@flow/stage.sh $(2) 5_3_eco "build/$(2)/5_3_eco.odb" \
-	    "build/$(2)/5_2_route.odb build/$(2)/5_2_route.spef flow/eco.tcl flow/reroute.tcl flow/corners.tcl $$($(2)_kit) $$($(2)_sdc) $(6)" \
+	    "build/$(2)/5_2_route.odb build/$(2)/5_2_route.spef flow/eco.tcl flow/corners.tcl $$($(2)_kit) $$($(2)_sdc) $(6)" \
 	    $(OPENROAD_ROUTE) flow/eco.tcl
 
 clean-$(1):

@@ -96,4 +96,3 @@ set grt_setup_rounds 2
 # ECO
 set eco_slew_margin 15              ;# percent; the pipe's reroute left four pins 0.9 ps over at a margin of 5
 set eco_rounds 2                    ;# run t13: 38 logic pins over the slew limit after the full reroute
-set eco_full_reroute 1              ;# the pipe's incremental reroute stopped twice on DRT-1231 (p15), each stop a pass over the block
