@@ -6,12 +6,13 @@ export THREADS
 include flow/flow.mk
 include flow/handoff.mk
 include flow/eco_pipe.mk
+include flow/eco_top.mk
 include model/model.mk
 include tests/scan/scan.mk
 include tests/targets/targets.mk
 include eco/eco.mk
 
-.PHONY: help bench xcheck floorplan-check early vt-share signoff signoff-pipe signoff-top pictures ci
+.PHONY: help bench xcheck floorplan-check early vt-share signoff signoff-pipe signoff-top signoff-eco signoff-pipe-eco signoff-top-eco pictures ci
 
 help:
 	@echo "make bench        signoff's design and bench checks at both levels"
@@ -26,6 +27,8 @@ help:
 	@echo "make signoff      both levels to GDS, signoff at each level, then our own scripts"
 	@echo "make handoff      GDS, LEF, Liberty, netlists, SPEF, SDC and flat timing into build/handoff"
 	@echo "make eco-layout-pipe  the late change inserted into the final pipe database, with its views and GDS"
+	@echo "make eco-layout-top   the top on the ECO pipe, its database and timing at SS and FF (eco-gds-top)"
+	@echo "make signoff-eco  the late change at both levels, with its flat timing and pipe scan shift"
 	@echo "make eco-bench    the late change's patches applied to a copy, function checks at both levels"
 
 # FUNCTION
@@ -51,13 +54,15 @@ floorplan-check: place-pipe
 	bash tests/floorplan/run.sh build/ssb_pipe/3_place.odb
 
 # SIGN-OFF
-# Every level from the checkout to GDS, the command at each level, then the project's own scripts.
-# The pipe's run goes alongside the top's build (make -j2), each at a fixed core count, and all
-# three parts run even when one fails. The wall time is printed at the end.
+# Every level from the checkout to GDS, the command at each level, then the project's own scripts,
+# and then the same for the late change. The pipe's run goes alongside the top's build (make -j2),
+# each at a fixed core count, and every part runs even when one fails. The wall time is printed
+# at the end.
 signoff:
 	@start=$$(date +%s); status=0; \
 	$(MAKE) -k -j2 signoff-pipe signoff-top || status=1; \
 	$(MAKE) signoff-scripts || status=1; \
+	$(MAKE) signoff-eco || status=1; \
 	echo "signoff: wall time $$(( ($$(date +%s) - start) / 60 )) min"; \
 	exit $$status
 
@@ -66,6 +71,21 @@ signoff-pipe: gds-pipe views-pipe
 
 signoff-top: gds-top
 	signoff run -j 12 signoff/ssb_top.toml
+
+# The top's level check reads the ECO pipe's run, so that run ends before the top's starts. The
+# top's ECO layout is built alongside it.
+signoff-eco:
+	@status=0; \
+	$(MAKE) -k -j2 signoff-pipe-eco eco-layout-top eco-gds-top || status=1; \
+	$(MAKE) signoff-top-eco || status=1; \
+	$(MAKE) -k flat-timing-eco scan-pipe-eco || status=1; \
+	exit $$status
+
+signoff-pipe-eco: eco-layout-pipe
+	signoff run -j 4 signoff/ssb_pipe_eco.toml
+
+signoff-top-eco: eco-layout-top eco-gds-top
+	signoff run -j 12 signoff/ssb_top_eco.toml
 
 # LAYOUT PICTURES
 # The pictures in doc/images are written by this target from the final databases.

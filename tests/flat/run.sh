@@ -6,6 +6,8 @@ source=${1:-final}
 out=${FLAT_OUT:-build/flat}
 modes=${FLAT_MODES:-func shift}
 corners=${FLAT_CORNERS:-SS TT FF}
+views=${FLAT_VIEWS:-flat abstract}
+jobs=${FLAT_JOBS:-2}
 limit=${FLAT_TIMEOUT:-1800}
 mkdir -p "$out"
 
@@ -55,17 +57,17 @@ standin)
 esac
 
 # SESSIONS
-# One session for each view, mode and corner, two at a time.
+# One session for each view, mode and corner, two at a time unless FLAT_JOBS says otherwise.
 sessions=()
 for mode in $modes; do
     for corner in $corners; do
-        for view in flat abstract; do
+        for view in $views; do
             sessions+=("$view $mode $corner")
         done
     done
 done
-rm -f "$out"/*.log
-printf '%s\n' "${sessions[@]}" | xargs -P 2 -L 1 bash -c '
+rm -f "$out"/*.log "$out"/*.paths.rpt
+printf '%s\n' "${sessions[@]}" | xargs -P "$jobs" -L 1 bash -c '
     view=$0 mode=$1 corner=$2
     stem='"$out"'/${view}_${mode}_${corner}
     VIEW=$view MODE=$mode CORNER=$corner OUT=$stem timeout '"$limit"' \
@@ -94,13 +96,16 @@ for mode in $modes; do
             echo "  flat $mode $corner: $(grep -h -m 1 -o 'verdict=FAIL.*' "$flat" 2> /dev/null || echo "no verdict, see $flat")"
             failed=$((failed + 1))
         fi
-        if ! grep -q 'verdict=DONE$' "$top" 2> /dev/null || [[ -z $top_slack ]]; then
+        if [[ " $views " == *" abstract "* ]] && { ! grep -q 'verdict=DONE$' "$top" 2> /dev/null || [[ -z $top_slack ]]; }; then
             echo "  top $mode $corner: $(grep -h -m 1 -o 'verdict=FAIL.*' "$top" 2> /dev/null || echo "no verdict, see $top")"
             failed=$((failed + 1))
         fi
     done
 done
 grep -h ' worst_max \| worst_min ' "$out"/flat_*.log 2> /dev/null | sed 's/^flat: /  /'
+if [[ " $views " != *" abstract "* ]]; then
+    echo "note: the top alone on the pipe's timing views was not run (views: $views)"
+fi
 if [[ $PARASITICS != extracted ]]; then
     echo "note: stand-in netlists with $PARASITICS parasitics and $CLOCKS clocks, not the final layout"
 fi

@@ -8,7 +8,7 @@ fail() {
     exit 1
 }
 
-usage="usage: tests/scan/run.sh pipe|top [DATABASE] [--block PIPE_DATABASE] [--fault 'CHAIN STAGE']"
+usage="usage: tests/scan/run.sh pipe|top [DATABASE] [--block PIPE_DATABASE] [--fault 'CHAIN STAGE'] [--out FOLDER]"
 level=${1:-}
 shift || true
 case $level in
@@ -23,10 +23,12 @@ if [[ ${1:-} == *.odb ]]; then
 fi
 block_database=build/ssb_pipe/$(basename "$database")
 fault=
+out=
 while (($#)); do
     case $1 in
         --block) block_database=${2:?}; shift 2 ;;
         --fault) fault=${2:?}; shift 2 ;;
+        --out) out=${2:?}; shift 2 ;;
         *) fail "$usage" ;;
     esac
 done
@@ -52,7 +54,7 @@ for file in "${macros[@]}" tests/scan/ssb_scan_tb.sv tests/scan/asap7_icg.v test
     [[ -f $file ]] || fail "$file is missing"
 done
 
-out=build/scan/$design${fault:+_fault}
+out=${out:-build/scan/$design${fault:+_fault}}
 rm -rf "$out"
 mkdir -p "$out"
 echo "scan: $level from $database, work in $out"

@@ -1,4 +1,4 @@
-.PHONY: scan-pipe scan-top scan-faults
+.PHONY: scan-pipe scan-top scan-faults scan-pipe-eco
 
 # SCAN SHIFT SIMULATION
 # The targets read the database as it stands and do not rebuild it. SCAN_STAGE=6_final flushes
@@ -10,6 +10,10 @@ scan-pipe:
 
 scan-top:
 	bash tests/scan/run.sh top build/ssb_top/$(SCAN_STAGE).odb
+
+# The late change exists only as a routed database, and its results keep a folder of their own.
+scan-pipe-eco:
+	bash tests/scan/run.sh pipe build/ssb_pipe_eco/6_final.odb --out build/scan/ssb_pipe_eco
 
 # One flop is taken out of a chain in a copy of each netlist, and the flush must fail on that chain alone.
 scan-faults:

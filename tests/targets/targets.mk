@@ -1,4 +1,4 @@
-.PHONY: signoff-scripts signoff-scripts-faults flat-timing flat-standin
+.PHONY: signoff-scripts signoff-scripts-faults flat-timing flat-timing-eco flat-standin
 
 # OWN SIGN-OFF SCRIPTS
 # Flat timing, IR drop over both levels, outline, floorplan and SLVT share on the final views.
@@ -18,6 +18,14 @@ signoff-scripts-faults:
 
 flat-timing:
 	bash tests/flat/run.sh final
+
+# The late change's netlists and SPEF at both levels as they stand, in a folder of their own. The
+# top alone on the ECO pipe's views is timed by eco-timing-top, so only the flat view runs here.
+flat-timing-eco:
+	FLAT_OUT=build/flat_eco FLAT_VIEWS=flat \
+	    TOP_NETLIST=build/ssb_top_eco/6_final.v TOP_SPEF=build/ssb_top_eco/6_final.spef \
+	    PIPE_NETLIST=build/ssb_pipe_eco/6_final.v PIPE_SPEF=build/ssb_pipe_eco/6_final.spef \
+	    bash tests/flat/run.sh final
 
 # FLAT_CLOCKS=ideal times a top that has no clock tree yet.
 flat-standin:
