@@ -1,0 +1,106 @@
+Pipe run p15 and top run t15
+============================
+
+Run p15 built the pipe from synthesis with the clock-tree settings of commit 4ee606a (SLVT clock buffers, the clock gates on a feed of their own), and run t15 built the top on it from its floorplan with the reorder buffer's banks in the right order (commit df8eac0). The RTL is that of commit d9379df at both levels. Slacks are at SS for setup and at FF for hold unless said otherwise. The flow's figures are read with SS and FF loaded together, and sign-off's one corner at a time.
+
+Pipe p15
+--------
+
+The tree of the trial through detailed routing was built again by make and gave the same insertion. Read on the final database with its SPEF, one corner a session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register clock pins (4,177, SRAMs apart)
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - p14, mean
+     - 282.1
+     -
+     - 177.4
+   * - p15, mean (min to max)
+     - 220.6 (193.3 to 243.2)
+     - 171.5 (146.1 to 192.1)
+     - 146.5 (122.1 to 166.0)
+   * - p15, plane bank SRAM clock pins, mean
+     - 227.4
+     - 177.8
+     - 152.4
+
+The SRAM clock pins now sit 7 ps after the registers' mean, against 55 ps before.
+
+The ECO stage's first version rerouted only the changed nets and their row neighbours (commit a400501). On p15's routed database (134 cells changed, 1,065 nets) the router stopped on ``DRT-1231`` at the scan-enable pin of an untouched flop in its first two attempts, each after a pass over the whole block, and its third attempt ended at 1,356 violations that fourteen iterations did not reduce. Global route then crashed in ``end_incremental`` (signal 11). The stage was put back to the whole-block route of p14 (commit 243cb40) and built the pipe in 29 minutes with 0 violations.
+
+Sign-off (``signoff run -j 4 signoff/ssb_pipe.toml --record``, 30 minutes):
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 718 s
+         fail slew/func/SS: 16 pins over; worst tap_data[186]$_DFF_P_/SE 0.3288 ns (at most 0.32)
+         fail slew/func/FF: 53 pins over; worst tap_data[186]$_DFF_P_/SE 0.3565 ns (at most 0.32)
+   FAIL  ir           1 of 2 items passed, 812 s
+         fail drop/VDD: 1.0196 % (at most 1), 7.14 mV at clkbuf_0_plane[3].u_bank.u_z_gate.gated_clk (90.18, 70.47)
+   SIGNOFF FAIL ssb_pipe (not signed off): 25 passed; failed: ir, electrical; open: mutants
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - p14
+     - p15
+   * - Setup, sign-off (ps)
+     - +17.6
+     - +22.2
+   * - Hold, sign-off (ps)
+     - +8.2
+     - +7.0
+   * - Cell area (um2)
+     - 3,431.9
+     - 3,370.8
+   * - Power (mW)
+     - 95.7
+     - 96.2
+   * - VDD drop
+     - 0.933%
+     - 1.020% (limit 1%)
+   * - Slew misses
+     - none
+     - 16 pins at SS, 53 at FF
+
+Both misses are new. The slews are the scan-enable pins of 82 tap registers on one net, ``net7815``, which a BUFx24 (``wire7816``) drives with 110 fF. Its input slew is 11 ps, and the table of a BUFx24 at FF gives about 50 ps at that load, so the 356 ps come from the net's wire and its reduction, not from the cell. The buffer is not in the detailed-route database: the ECO stage's slew repair put it in, and that repair judges the nets that it builds without parasitics (``EST-0027``). The flow's reports never showed these pins, since they read them with ``scan_en`` held at 0. The pipe has no fanout bound (the top's is 24, set at placement only). The drop's hot spot lies in the middle band among the plane banks' gated roots, where the clock gates' delay stages and root buffers are now SLVT. Neither miss is repaired in this run: a change to the pipe's database would rebuild the top, which was being built on it.
+
+Top t15
+-------
+
+Run t14's ECO stage left logic pins up to 403 ps over the slew limit. Traced on its database, every such net lay in or around the 10 um channel between the reorder buffer's banks: 1,461 cells (480 return registers, 74 clock buffers, 7 clock gates) filled the channel, and their nets left it only over the banks, with 41 to 52 fF of wire on drivers of fanout 9 to 21. The floorplan had placed the banks in name order, so the high half's bank stood west, beside the low half's return pins, and every return bit crossed both banks. Run t15 puts the low half's bank west and keeps the channel empty with a soft placement blockage. A hard blockage, tried first on t14's netlist, left 46 repair buffers on nets across both banks that the legalizer could not move out (``DPL-0036``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - t14
+     - t15
+   * - Placement: slew misses before repair, first and second pass
+     - 420, 158
+     - 312, 126
+   * - Tree: register clock mean at SS (ps)
+     - 595.1
+     - 527.2
+   * - Tree: pipe clock pins (ps)
+     - 326.0 to 327.3
+     - 324.1 to 325.4
+   * - Tree: hold buffers inserted
+     - 0 (stopped on a false miss)
+     - 1,480
+   * - Global route: setup WNS / TNS (ps)
+     - -30.8 / -30.8
+     - +40.9 / 0.0
+   * - Global route: hold buffers inserted
+     - 0
+     - 82
+   * - Global route: slew misses in the report
+     - 195 lines
+     - 0
+
+At global route the only hold misses left are ``reset_west`` (-69.7 ps at SS, -44.0 ps at FF), which the ECO stage takes with delay stages while its setup keeps 30 ps, and the register clock's scan inputs, which read about 200 ps too late at FF with both corners loaded.
