@@ -640,8 +640,8 @@ puts "eco: $added cells added, $resized resized, $moved moved, [llength $removed
 
 # An untouched pin beside a new cell can lose its access point, and the router then stops on
 # it (DRT-1231, tap_data[92]/SE in the first run). So the nets on the pins of every cell that
-# shares a row with a new or moved cell within a micron of it lose their wires too, and should
-# the router still stop, the nets that it names go as well and it runs again (flow/reroute.tcl).
+# shares a row with a new or moved cell within a micron of it lose their wires too. Should the
+# router still stop, the whole block is routed again (flow/reroute.tcl).
 set touched [reroute $block $touched [changed_cells $cells_before $cells_after] $build/reports/eco]
 set violations [detailed_route_num_drvs]
 puts "eco: $violations routing violations"

@@ -60,10 +60,11 @@ proc destroy_wires {block names} {
 
 # The nets in $nets and those on the pins of every cell that shares a row with a changed cell
 # within a micron of it lose their wires, and the detailed router runs. An untouched pin beside
-# a new cell can lose its access point, and the router then stops on it (DRT-1231); the nets that
-# it names then lose their wires as well and it runs again, four times at most. After that every
-# signal wire goes and the router runs once over the whole block. Returns the dict of nets that
-# were routed again. $report is the path prefix of the router's logs and DRC report.
+# a new cell can lose its access point, and the router then stops on it (DRT-1231) at the end of
+# its pass. A second incremental attempt with the named nets added stalled both times it was
+# tried on p15 (at 1,356 and 719 violations), so after a stop every signal wire goes and the
+# router runs once over the whole block. Returns the dict of nets that were routed again.
+# $report is the path prefix of the router's logs and DRC report.
 proc reroute {block nets changed report} {
     set dbu [$block getDbUnitsPerMicron]
     set bins [dict create]
@@ -91,40 +92,18 @@ proc reroute {block nets changed report} {
             }
         }
     }
-    set neighbour_nets [nets_of_cells $block [lsort -unique $neighbours]]
-    set nets [dict merge $nets $neighbour_nets]
+    set nets [dict merge $nets [nets_of_cells $block [lsort -unique $neighbours]]]
     destroy_wires $block [dict keys $nets]
     puts "reroute: [dict size $nets] nets on the [llength $changed] changed cells and the cells beside them"
-    for {set attempt 1} {1} {incr attempt} {
-        set route_log ${report}_droute_$attempt.log
-        set route [list detailed_route -output_drc ${report}_drc.rpt -verbose 1]
-        if {![catch {tee -file $route_log $route} message]} break
-        set more {}
-        set channel [open $route_log]
-        foreach {-> inst_name pin} [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} [read $channel]] {
-            # The router prints the name as the database holds it, brackets escaped where the
-            # netlist escaped them. Either form is looked up.
-            set inst [$block findInst $inst_name]
-            if {$inst eq "NULL"} {
-                set inst [$block findInst [string map {\\ {}} $inst_name]]
-            }
-            if {$inst ne "NULL" && [$inst findITerm $pin] ne "NULL" && [[$inst findITerm $pin] getNet] ne "NULL"} {
-                lappend more [[[$inst findITerm $pin] getNet] getName]
-            }
-        }
-        close $channel
-        puts "reroute: detailed route stopped ($message), rerouting [llength $more] more nets: $more"
-        if {$attempt == 4 || ![llength $more]} {
-            set nets [dict create {*}[concat {*}[lmap name [signal_nets $block] {list $name 1}]]]
-            destroy_wires $block [dict keys $nets]
-            puts "reroute: every signal wire removed, the whole block routed again"
-            tee -file ${report}_droute_full.log $route
-            break
-        }
-        destroy_wires $block $more
-        foreach name $more {
+    set route [list detailed_route -output_drc ${report}_drc.rpt -verbose 1]
+    if {[catch {tee -file ${report}_droute.log $route} message]} {
+        puts "reroute: detailed route stopped ($message), every signal wire removed and the whole block routed again"
+        set nets [dict create]
+        foreach name [signal_nets $block] {
             dict set nets $name 1
         }
+        destroy_wires $block [dict keys $nets]
+        tee -file ${report}_droute_full.log $route
     }
     return $nets
 }
