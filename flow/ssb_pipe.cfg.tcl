@@ -71,3 +71,4 @@ set route_adjustment 0.25
 
 # ECO
 set eco_slew_margin 15              ;# percent; the reroute of run p13 left four pins 0.9 ps over at 5
+set eco_rounds 2                    ;# run p15: the first round's slew repair left scan-enable pins at up to 356 ps (FF)
