@@ -3,7 +3,7 @@ Integration of the stencil stream buffer
 
 The stencil stream buffer is integrated as one hard block (``ssb_top``, 880.0 x 293.0 um), placed once in each of the chip's eight compute clusters. It holds four instances of the hardened pipe (``ssb_pipe``, 204.174 x 154.440 um) along its north edge, each under its own tap bus. The chip sees only the top's ports, pins and views. The pipe's views are handed off as well, for timing across both levels and for the late change. What the ports do is specified in the interface note (Interface of the stencil stream buffer), and this note covers what the chip needs to place, clock, power and time the block.
 
-Figures name the run that made them: run p14 for the pipe and run t13 for the top, both with their whole sign-off runs. A new top run (t14) is being built with the west-port changes of the plan (section Clock latency and the west ports), and its figures will replace those of t13. SRAM figures rest on typical-only views and are estimates. The design is not signed off (section Open items).
+Figures name the run that made them: run p14 for the pipe and run t13 for the top, both with their whole sign-off runs. The pipe was built again as p15 with a shorter clock tree, and its whole sign-off run fails on two new misses (section Open items). The top was built on it as t15, which has the flow's figures only so far. SRAM figures rest on typical-only views and are estimates. The design is not signed off (section Open items).
 
 Clocks
 ------
@@ -115,7 +115,7 @@ Every budget counts from the mean clock arrival at the block's registers (sectio
 
 The tap budget is 650 ps because the operator array fans each tap out to its multipliers before its first flop. In ``func`` the ``scan_in`` and ``scan_out`` ports are timed at 300 ps for hold only, since their setup paths are false there (the reason is given beside the exception in the top's ``func`` SDC).
 
-The 800 ps budget leaves ``rst_n`` a window of 200 ps inside the block, which the derates on the two clock arrivals narrow further. In run t13 ``rst_n`` missed setup by 30.8 ps and hold by 35.3 ps at SS. The RTL now takes ``rst_n`` into a single capture register beside its pin (the plan, section Clock latency and the west ports), so that no minimum input delay is asked of the chip. With the clock latency of run t14 (about 600 ps at SS) the window is still not closed in the flow's own timing (runs, Top run t14), and it stays open (section Open items). The block asks no minimum input delay of the chip; the fix lies in a shorter clock tree.
+The 800 ps budget leaves ``rst_n`` a window of 200 ps inside the block, which the derates on the two clock arrivals narrow further. In run t13 ``rst_n`` missed setup by 30.8 ps and hold by 35.3 ps at SS. The RTL now takes ``rst_n`` into a single capture register beside its pin (the plan, section Clock latency and the west ports), so that no minimum input delay is asked of the chip. With the clock latency of run t15 (about 530 ps at SS) the capture register read setup +19.3 ps and hold -21.3 ps at SS after one delay stage, so the window is still 2 ps short of closing in the flow's own timing (runs, Pipe run p15 and top run t15), and it stays open (section Open items). The block asks no minimum input delay of the chip; the fix lies in a shorter clock tree.
 
 Inside the block, each pipe has budgets of its own, derived from the top's (the plan, section Timing budgets). They are part of the pipe's SDC and matter to the chip only for timing across both levels.
 
@@ -260,7 +260,7 @@ The top's chains are stitched again in every top build, so their lengths change 
 Late change
 -----------
 
-After first sign-off the pipe gets one ECO, and the chip sees it only on the tap buses. Taps whose points lie outside the volume's outer faces read as zero, and ``tap_interior`` follows a new rule, both from the bounds that already come with each tile's descriptor. Ports, pins, outline, latency, ``tap_valid`` and ``in_ready`` stay as they are, and so do the top's own netlist and layout. The interface note gives the behaviour in section Late change (ECO revision). The ECO database has not been built yet.
+After first sign-off the pipe gets one ECO, and the chip sees it only on the tap buses. Taps whose points lie outside the volume's outer faces read as zero, and ``tap_interior`` follows a new rule, both from the bounds that already come with each tile's descriptor. Ports, pins, outline, latency, ``tap_valid`` and ``in_ready`` stay as they are, and so do the top's own netlist and layout. The interface note gives the behaviour in section Late change (ECO revision). The ECO stages are in place at both levels (``make eco-layout-pipe``, ``make eco-layout-top``). Their first results, on p14 and t13, are in the README. The ECO'd design is not signed off.
 
 Hand-off views
 --------------
@@ -305,14 +305,15 @@ Notes on the views:
 - The Liberty of the pipe is written without the 5% OCV derate, apart from 5% on its SRAM arcs, because the top's SDC derates the whole view again.
 - Each mode's SDC sources its level's ports file by the path ``constraints/...``, so it is read from the hand-off folder. The ports files source the sign-off tool's ``/opt/signoff/sdc.tcl``, which defines ``at_mean_arrival`` and is not handed off. Without it the chip must set each port's clock reference to the mean arrival of section Clocks.
 - The flat report is handed off with its verdict, misses included. ``make handoff`` stops only when some session of it measured no slack.
-- The top's abstract blocks every layer, M8 and M9 included, over the whole outline, as the pipe's abstract does for its own layers. It was written from t13's final database by the script that ``abstract-top`` runs (3,927 pins). ``make handoff`` has not yet run on a finished top, since t14 is being built.
+- The top's abstract blocks every layer, M8 and M9 included, over the whole outline, as the pipe's abstract does for its own layers. It was written from t13's final database by the script that ``abstract-top`` runs (3,927 pins). ``make handoff`` has not yet run on a top later than t13, since t14 and t15 have no final database.
 
 Open items
 ----------
 
 The design is not signed off. These rows stand in ``signoff/pending`` with their figures:
 
-- Pipe control mutants: 13 of 20 caught, against a bar of 14 (p14).
+- Pipe control mutants: 13 of 20 caught, against a bar of 14 (p14, p15).
+- Pipe slew and IR drop in p15: 16 scan-enable pins of the tap registers over the 320 ps slew limit at SS (53 at FF, up to 356.5 ps), and the VDD drop at 1.020% against the pipe's 1%. p14 passed both.
 - Top slack: setup -30.8 ps at SS on ``rst_n``, the return gate's enable and the distributor's paths into pipe 3, and hold -35.3 ps at SS, -20.5 ps at TT and -14.6 ps at FF on ``rst_n`` (t13).
 - Top slew: 96 pins over the 320 ps limit at SS, most of them leaf inputs of the slot clock trees (t13).
 - Top clocks: the reorder buffer's return-data registers are clocked up to 120.4 ps before the mean at SS, and 18 slot register clock pins reach 158.7 ps of slew at TT (t13).
@@ -320,4 +321,4 @@ The design is not signed off. These rows stand in ``signoff/pending`` with their
 - The top's level check, which stays open while the pipe is not signed off.
 - The size ceilings of the locked limits, which are twice the requirements' estimates. This row is not a miss.
 
-The late change has not been built. Run t14 is to close the ``rst_n`` window and the return gate's lead, and its figures will replace t13's in this note.
+The late change's layout has not been signed off at either level, and release 1.0 is not made.

@@ -104,3 +104,63 @@ Run t14's ECO stage left logic pins up to 403 ps over the slew limit. Traced on 
      - 0
 
 At global route the only hold misses left are ``reset_west`` (-69.7 ps at SS, -44.0 ps at FF), which the ECO stage takes with delay stages while its setup keeps 30 ps, and the register clock's scan inputs, which read about 200 ps too late at FF with both corners loaded.
+
+Detailed routing took 50 minutes on 12 threads and ended with 0 violations. Extracted, with SS and FF loaded together:
+
+.. code-block:: text
+
+   max_delay/setup group clk
+   queue_desc[328]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1408.0 1408.4   -0.4 (VIOLATED)
+   min_delay/hold group clk (SS)
+   reset_west$_DFF_P_/D (SDFHx2_ASAP7_75t_SL)  537.0  488.8  -48.2 (VIOLATED)
+   min_delay/hold group clk (FF)
+   u_pipe1/in_data[31] (ssb_pipe)        400.3  340.2  -60.1 (VIOLATED)
+   tns max -0.4
+
+.. list-table::
+   :header-rows: 1
+
+   * - After detailed routing, extracted
+     - t14
+     - t15
+   * - Setup WNS / TNS (ps)
+     - -82.4 / -702.8
+     - -0.4 / -0.4
+   * - Hold, ``clk`` (ps)
+     - -33.6 at SS (slot registers)
+     - -48.2 at SS (``reset_west``), -60.1 at FF (pipe 1's input pins)
+   * - Slew misses in the report
+     - 110 lines, up to 639.7 ps
+     - 18, up to 401.2 ps
+
+The register clock's scan inputs read some 200 ps to 320 ps of hold at FF in the flow, the false misses of the divided clock with both corners loaded.
+
+West window
+-----------
+
+The ECO stage's first round gave ``reset_west`` one delay stage:
+
+.. code-block:: text
+
+   eco: reset_west$_DFF_P_/D after 1 delay stages, setup 19.3 ps, hold -21.3 ps
+
+Setup and hold sum to -2.0 ps, so no delay in front of the register closes the window at this latency. The sum is the 200 ps between the port's budgets, less the uncertainties (38 ps), the register's setup and hold times and the derates of two clock paths near 530 ps (about 0.2 L), so each 10 ps off L gains about 2 ps. With 10 ps of margin on each side the window needs L some 100 ps lower, or a capture register with smaller setup and hold times. It stays open in this run.
+
+ECO stage
+---------
+
+The first round repaired slew on 18 nets, inserted 464 hold buffers and 106 more in the test-mode pass, and routed the whole block again in 20 minutes (t14: some 80) with 0 violations. Extracted:
+
+.. code-block:: text
+
+   max_delay/setup group clk
+   u_rob.u_return_gate.u_icg/ENA (ICGx1_ASAP7_75t_L) 1247.6 1309.3  -61.7 (VIOLATED)
+   u_reqgen.entry_base[133]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1395.8 1381.5   14.3 (MET)
+   min_delay/hold group clk (SS)
+   reset_west$_DFF_P_/D (SDFHx2_ASAP7_75t_SL)  536.9  515.8  -21.0 (VIOLATED)
+   min_delay/hold group clk (FF)
+   u_pipe0/in_start (ssb_pipe)           422.7  401.7  -21.1 (VIOLATED)
+   u_pipe0/desc_x_lo[1] (ssb_pipe)       408.6  399.5   -9.1 (VIOLATED)
+   tns max -61.7
+
+One endpoint misses setup: the return gate's enable, which the detailed route had at no miss. The gate's enable is timed against the gate's own clock pin, well ahead of the registers, and ``noc_rsp_valid`` reaches it with 450 ps of input delay, so hold buffers that the repair puts on the shared part of that input's fan-out land on it. Six pins remain over the slew limit, five of them outputs of hold buffers inserted in this round (up to 510.8 ps), whose new nets the repair judged without parasitics.
