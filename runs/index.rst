@@ -350,10 +350,10 @@ One row a run that reached a stage and was read. Slacks are at SS (0.63 V, 100 C
    * - t15
      - top
      - d9379df, flow 243cb40
-     - clock tree; global route; detailed route, extracted; T15_ROW_STAGE
-     - +21.2; +40.9; -0.4T15_ROW_WNS
-     - 0.0; 0.0; -0.4T15_ROW_TNS
-     - -286.3; -294.6; -323.2T15_ROW_HOLD
+     - clock tree; global route; detailed route, extracted; ECO, extracted; flat, func SS
+     - +21.2; +40.9; -0.4; -61.7; -105.5
+     - 0.0; 0.0; -0.4; -61.7; -219.9
+     - -286.3; -294.6; -323.2; -278.2; -126.4 (SS)
      - 0
      - 0
      - 41,730 at global route

@@ -164,3 +164,52 @@ The first round repaired slew on 18 nets, inserted 464 hold buffers and 106 more
    tns max -61.7
 
 One endpoint misses setup: the return gate's enable, which the detailed route had at no miss. The gate's enable is timed against the gate's own clock pin, well ahead of the registers, and ``noc_rsp_valid`` reaches it with 450 ps of input delay, so hold buffers that the repair puts on the shared part of that input's fan-out land on it. Six pins remain over the slew limit, five of them outputs of hold buffers inserted in this round (up to 510.8 ps), whose new nets the repair judged without parasitics.
+
+The second round repaired slew on the new extraction, rerouted 20 nets with 0 violations, and left no pin over the slew limit in the flow's report. Setup and hold stayed as after the first round. The final stage and the GDS followed (``make gds-top`` ended with rc 0 after 186 minutes, the top's stages from the floorplan on).
+
+Flat timing
+-----------
+
+``FLAT_VIEWS=flat FLAT_JOBS=3 make flat-timing`` on t15 with p15 in all four instances (4 minutes), one corner a session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Tap registers, worst from the mean (ps), over 50 ps
+   * - func SS
+     - -105.5 (``noc_rsp_valid`` to the return gate's enable)
+     - -126.4
+     - 54.7, 2
+   * - func TT
+     - +1.0
+     - -94.8
+     - 61.4, 2
+   * - func FF
+     - +13.9
+     - -78.3
+     - 65.9, 97
+   * - shift SS
+     - 
+     - -70.2
+     - 
+   * - shift FF
+     - 
+     - -36.2
+     - 
+
+The worst hold path at every corner in ``func`` lies inside the register clock's domain (``u_axil_regs.stray_count[7]`` to ``s_axi_rdata[7]``). With one corner loaded these misses are real. Since commit a805bdc the tree, global-route and ECO stages leave every data pin of the register clock out of hold repair, because with both corners loaded they read some 200 ps too late at FF. That also leaves out the real misses, which t13's stages had repaired. The register clock's hold has to be repaired in a session with one corner loaded. The setup miss is the return gate's enable of the ECO stage, larger here because the flat view carries the pipes' own clock paths.
+
+Late change on p15
+------------------
+
+``make eco-layout-pipe`` on p15's final database inserted 1,479 cells and removed 176. The incremental route stopped on ``DRT-1231``, and the whole block routed again ended at 719 violations (278 shorts, 212 spacing, 174 end-of-line keep-out), 412 of them between y = 120 and 130 um, with setup +17.4 ps and hold -0.8 ps in the stage's own extraction. The earlier incremental attempt had stalled at the same 719, so the violations follow from the inserted cells' placement, not from the route. The stage wrote its database, views and GDS, but the ECO'd pipe of p15 is not usable. On p14 the same stage had routed with 0 violations. Not run: the ECO's sign-off and the top's ECO layout on p15.
+
+Not run or unchecked
+--------------------
+
+- No sign-off run on t15 (a top run takes some 95 minutes), so its figures are the flow's and flat timing's.
+- The pipe's slew and drop misses are not repaired. The second ECO round for the pipe is committed for the next build (commit 09ba35b) and not yet built.
+- The flat timing's abstract sessions (top on the pipe's views) were not run.
