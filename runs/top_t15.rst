@@ -205,7 +205,7 @@ The worst hold path at every corner in ``func`` lies inside the register clock's
 Late change on p15
 ------------------
 
-``make eco-layout-pipe`` on p15's final database inserted 1,479 cells and removed 176. The incremental route stopped on ``DRT-1231``, and the whole block routed again ended at 719 violations (278 shorts, 212 spacing, 174 end-of-line keep-out), 412 of them between y = 120 and 130 um, with setup +17.4 ps and hold -0.8 ps in the stage's own extraction. The earlier incremental attempt had stalled at the same 719, so the violations follow from the inserted cells' placement, not from the route. The stage wrote its database, views and GDS, but the ECO'd pipe of p15 is not usable. On p14 the same stage had routed with 0 violations. Not run: the ECO's sign-off and the top's ECO layout on p15.
+``make eco-layout-pipe`` on p15's final database inserted 1,479 cells and removed 176. The incremental route stopped on ``DRT-1231``, and the whole block routed again ended at 719 violations (278 shorts, 212 spacing, 174 end-of-line keep-out), 412 of them in one 20 by 10 um area (x = 90 to 110 um, y = 120 to 130 um), 360 of those on M2 among the nets of the new flag stage (``eco_group_*``), with setup +17.4 ps and hold -0.8 ps in the stage's own extraction. The earlier incremental attempt had stalled at the same 719, so the violations follow from the inserted cells' placement, not from the route. The stage wrote its database, views and GDS, but the ECO'd pipe of p15 is not usable. On p14 the same stage had routed with 0 violations. Not run: the ECO's sign-off and the top's ECO layout on p15.
 
 Not run or unchecked
 --------------------

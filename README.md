@@ -65,7 +65,7 @@ Open:
 - Clock nets route on M5 to M7 without a non-default rule: with double spacing on every clock net, global route stopped with `STA-0341` in t14.
 - Pipe mutants: 13 of 20 control mutants caught (bar 14); the survivors are equivalent under the interface rules in a scratch formal run.
 - The top's level check stays open while the pipe is not signed off.
-- The late change on the databases: on p15's final database `make eco-layout-pipe` inserts 1,479 cells and removes 176, but the route ends at 719 violations (278 shorts, 412 of the 719 between y = 120 and 130 um) both incrementally and over the whole block, so the cause lies in the inserted cells' placement; on p14 the same stage routed clean. The ECO's sign-off runs, the top's ECO layout on p15 and release 1.0 are not made.
+- The late change on the databases: on p15's final database `make eco-layout-pipe` inserts 1,479 cells and removes 176, but the route ends at 719 violations (278 shorts; 412 of the 719 in one 20 by 10 um area at x = 90 to 110 um, y = 120 to 130 um, mostly on M2 among the new flag stage's nets) both incrementally and over the whole block, so the cause lies in the inserted cells' placement; on p14 the same stage routed clean. The ECO's sign-off runs, the top's ECO layout on p15 and release 1.0 are not made.
 - `make signoff` from a clean checkout has not been timed in one session. A build of both levels took 4 h 1 min for p14 and t13; p15 took 2 h 0 min of it (with 40 minutes of two failed ECO-stage attempts), and t15 took 3 h 6 min from its floorplan to GDS.
 - Where the row alignment changes between rows, a pipe can miss a few cycles of input. The interface note states the rate for pitches that are multiples of 64 bytes.
 
