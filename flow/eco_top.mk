@@ -14,7 +14,7 @@ eco-layout-top: eco-database-top eco-timing-top
 eco-database-top: final-top eco-layout-pipe
 	@STEP=database flow/stage.sh ssb_top_eco 6_final \
 	    "$(eco_top)/6_final.odb $(eco_top)/6_final.def $(eco_top)/6_final.v $(eco_top)/6_final.spef" \
-	    "build/ssb_top/6_final.odb build/ssb_top/6_final.spef $(eco_pipe)/ssb_pipe.lef $(eco_top_inputs)" \
+	    "build/ssb_top/6_final.odb build/ssb_top/6_final.spef $(eco_pipe)/6_fix.lef $(eco_top_inputs)" \
 	    $(OPENROAD) flow/eco_top.tcl
 
 # TIMING
@@ -29,10 +29,10 @@ eco-timing-top-%: eco-database-top
 
 # GDS
 # As the frozen top's, with the ECO pipe's abstract and layout in place of the frozen pipe's.
-eco_top_gds_lef := $(filter-out build/ssb_pipe/ssb_pipe.lef,$(ssb_top_gds_lef)) $(eco_pipe)/ssb_pipe.lef
+eco_top_gds_lef := $(filter-out build/ssb_pipe/ssb_pipe.lef,$(ssb_top_gds_lef)) $(eco_pipe)/6_fix.lef
 
 eco-gds-top: eco-database-top eco-gds-pipe
 	@flow/stage.sh ssb_top_eco 6_gds "$(eco_top)/6_final.gds" \
-	    "$(eco_top)/6_final.def flow/gds.py $(eco_top_gds_lef) $(eco_pipe)/6_final.gds" \
+	    "$(eco_top)/6_final.def flow/gds.py $(eco_top_gds_lef) $(eco_pipe)/6_fix.gds" \
 	    $(PYTHON_EXE) flow/gds.py $(ssb_top_gds_args) --def $(eco_top)/6_final.def --lef $(eco_top_gds_lef) \
-	    --block-gds $(eco_pipe)/6_final.gds --out $(eco_top)/6_final.gds
+	    --block-gds $(eco_pipe)/6_fix.gds --out $(eco_top)/6_final.gds

@@ -14,7 +14,7 @@ if {$step eq "database"} {
     # PIPE ABSTRACT
     # The ECO pipe's LEF goes into a database of its own, so that the top's database keeps the
     # master that it was built with. The two must agree in size and in every pin shape.
-    set eco_lef [expr {[info exists ::env(ECO_PIPE_LEF)] ? $::env(ECO_PIPE_LEF) : "$pipe_views/$pipe_master.lef"}]
+    set eco_lef [expr {[info exists ::env(ECO_PIPE_LEF)] ? $::env(ECO_PIPE_LEF) : "$pipe_views/6_fix.lef"}]
     set lef_db [odb::dbDatabase_create]
     odb::read_lef $lef_db $platform/lef/asap7_tech_1x_201209.lef
     odb::read_lef $lef_db $eco_lef

@@ -1,6 +1,6 @@
 source flow/ssb_pipe.cfg.tcl
 set build build/ssb_pipe_eco
-read_db $build/6_final.odb
+read_db $build/6_fix.odb
 source flow/kit.tcl
 
 # CONSTRAINTS
@@ -10,7 +10,7 @@ source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_sdc constraints/ssb_pipe.func.sdc
 set_propagated_clock [all_clocks]
-read_spef $build/6_final.spef
+read_spef $build/6_fix.spef
 
 # VIEW
 # kit.tcl has loaded this session's corner alone, so no other corner's delays reach the view.

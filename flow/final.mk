@@ -20,9 +20,9 @@ $(2)_gds_args := --design $(2) --tech $(ASAP7)/KLayout/asap7.lyt \
     --cell-gds $(ASAP7)/gds/asap7sc7p5t_28_L_220121a.gds $(ASAP7)/gds/asap7sc7p5t_28_SL_220121a.gds \
     --black-box $$(call cfg_list,$(2),macros) $$(call cfg_list,$(2),block_macros)
 
-final-$(1): eco-$(1) $(3)
+final-$(1): fix-$(1) $(3)
 	@flow/stage.sh $(2) 6_final "build/$(2)/6_final.odb build/$(2)/6_final.def build/$(2)/6_final.v build/$(2)/6_final.spef $(5)" \
-	    "build/$(2)/5_3_eco.odb flow/final.tcl $$($(2)_kit) $$($(2)_sdc) $(4)" \
+	    "build/$(2)/5_4_fix.odb flow/final.tcl $$($(2)_kit) $$($(2)_sdc) $(4)" \
 	    $(OPENROAD) flow/final.tcl
 
 gds-$(1): final-$(1) $(6)
@@ -89,7 +89,7 @@ final_fault := build/final_fault
 
 final-faults: groute-pipe
 	@rm -rf $(final_fault) && mkdir -p $(final_fault)/build/ssb_pipe/reports
-	@cp build/ssb_pipe/5_1_grt.odb $(final_fault)/build/ssb_pipe/5_3_eco.odb
+	@cp build/ssb_pipe/5_1_grt.odb $(final_fault)/build/ssb_pipe/5_4_fix.odb
 	@ln -s $(CURDIR)/flow $(CURDIR)/constraints $(final_fault)/
 	@if (cd $(final_fault) && LEVEL=ssb_pipe $(OPENROAD) flow/final.tcl > final.log 2>&1); then \
 	    echo "final-faults: an unrouted database passed"; exit 1; \

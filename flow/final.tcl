@@ -1,7 +1,7 @@
 set level $::env(LEVEL)
 source flow/$level.cfg.tcl
 set build build/$level
-read_db $build/5_3_eco.odb
+read_db $build/5_4_fix.odb
 set platform $::env(FLOW_HOME)/platforms/asap7
 set_thread_count [expr {[info exists ::env(THREADS)] ? min($::env(THREADS), 4) : 4}]
 set block [ord::get_db_block]

@@ -5,14 +5,15 @@ OPENROAD_ROUTE := env QT_QPA_PLATFORM=offscreen THREADS=12 openroad -exit -no_in
 OPENROAD_ONE := env QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 1
 YOSYS := yosys -c
 
-.PHONY: synth-pipe floorplan-pipe pdn-pipe place-pipe cts-pipe groute-pipe droute-pipe eco-pipe views-pipe
-.PHONY: synth-top floorplan-top pdn-top place-top cts-top groute-top droute-top eco-top
+.PHONY: synth-pipe floorplan-pipe pdn-pipe place-pipe cts-pipe groute-pipe droute-pipe eco-pipe fix-pipe views-pipe
+.PHONY: synth-top floorplan-top pdn-top place-top cts-top groute-top droute-top eco-top fix-top
 .PHONY: ci-place floorplan-faults grid-drop-top trunk-top clean-pipe clean-top
 
 # STAGES OF A LEVEL
 # $(1) is the short name of the level, $(2) the design, $(3) the target that writes the views of
 # the blocks that it places, $(4) those views, $(5) what the place stage writes beside its database,
-# $(6) the block views that the clock tree and routing stages read at both corners.
+# $(6) the block views that the clock tree and routing stages read at both corners, $(7) those that
+# the fix stage reads at SS, TT and FF.
 define level_stages
 $(2)_kit := flow/kit.tcl flow/$(2).cfg.tcl
 $(2)_sdc := $$(sort $$(wildcard constraints/$(2).*.sdc))
@@ -59,12 +60,19 @@ eco-$(1): droute-$(1)
 	    "build/$(2)/5_2_route.odb build/$(2)/5_2_route.spef flow/eco.tcl flow/corners.tcl $$($(2)_kit) $$($(2)_sdc) $(6)" \
 	    $(OPENROAD_ROUTE) flow/eco.tcl
 
+# Slew left over after the ECO stage's reroute, judged on its extraction. With nothing over, the
+# stage copies the ECO stage's database and SPEF unchanged.
+fix-$(1): eco-$(1)
+	@flow/stage.sh $(2) 5_4_fix "build/$(2)/5_4_fix.odb build/$(2)/5_4_fix.spef" \
+	    "build/$(2)/5_3_eco.odb build/$(2)/5_3_eco.spef flow/fix.tcl flow/corners.tcl $$($(2)_kit) $$($(2)_sdc) $(7)" \
+	    $(OPENROAD_ROUTE) flow/fix.tcl
+
 clean-$(1):
 	rm -rf build/$(2)
 endef
 
-$(eval $(call level_stages,pipe,ssb_pipe,,,build/ssb_pipe/ssb_pipe.lef build/ssb_pipe/3_place.png))
-$(eval $(call level_stages,top,ssb_top,views-pipe,build/ssb_pipe/ssb_pipe.lef build/ssb_pipe/ssb_pipe_SS.lib,build/ssb_top/3_place.png,build/ssb_pipe/ssb_pipe_SS.lib build/ssb_pipe/ssb_pipe_FF.lib))
+$(eval $(call level_stages,pipe,ssb_pipe,,,build/ssb_pipe/ssb_pipe.lef build/ssb_pipe/3_place.png,,))
+$(eval $(call level_stages,top,ssb_top,views-pipe,build/ssb_pipe/ssb_pipe.lef build/ssb_pipe/ssb_pipe_SS.lib,build/ssb_top/3_place.png,build/ssb_pipe/ssb_pipe_SS.lib build/ssb_pipe/ssb_pipe_FF.lib,build/ssb_pipe/ssb_pipe_SS.lib build/ssb_pipe/ssb_pipe_TT.lib build/ssb_pipe/ssb_pipe_FF.lib))
 
 # CI
 ci-place:

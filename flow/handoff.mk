@@ -80,19 +80,19 @@ handoff-flat handoff-flat-eco:
 # unchanged.
 handoff-eco: eco-layout-pipe eco-layout-top eco-gds-top handoff-flat-eco
 	@mkdir -p $(addprefix $(HANDOFF_DIR)/,eco/timing gds lef lib netlist spef)
-	cp build/ssb_pipe_eco/6_final.odb $(HANDOFF_DIR)/eco/ssb_pipe_eco.odb
+	cp build/ssb_pipe_eco/6_fix.odb $(HANDOFF_DIR)/eco/ssb_pipe_eco.odb
 	cp build/ssb_top_eco/6_final.odb $(HANDOFF_DIR)/eco/ssb_top_eco.odb
 	cp build/ssb_top_eco/reports/timing_SS.txt $(HANDOFF_DIR)/eco/timing/ssb_top_eco_SS.txt
 	cp build/ssb_top_eco/reports/timing_FF.txt $(HANDOFF_DIR)/eco/timing/ssb_top_eco_FF.txt
-	cp build/ssb_pipe_eco/6_final.gds $(HANDOFF_DIR)/gds/ssb_pipe_eco.gds
+	cp build/ssb_pipe_eco/6_fix.gds $(HANDOFF_DIR)/gds/ssb_pipe_eco.gds
 	cp build/ssb_top_eco/6_final.gds $(HANDOFF_DIR)/gds/ssb_top_eco.gds
-	cp build/ssb_pipe_eco/ssb_pipe.lef $(HANDOFF_DIR)/lef/ssb_pipe_eco.lef
+	cp build/ssb_pipe_eco/6_fix.lef $(HANDOFF_DIR)/lef/ssb_pipe_eco.lef
 	for corner in SS TT FF; do \
 	    cp build/ssb_pipe_eco/ssb_pipe_$$corner.lib $(HANDOFF_DIR)/lib/ssb_pipe_eco_$$corner.lib || exit 1; \
 	done
-	cp build/ssb_pipe_eco/6_final.v $(HANDOFF_DIR)/netlist/ssb_pipe_eco.v
+	cp build/ssb_pipe_eco/6_fix.v $(HANDOFF_DIR)/netlist/ssb_pipe_eco.v
 	cp build/ssb_top_eco/6_final.v $(HANDOFF_DIR)/netlist/ssb_top_eco.v
-	cp build/ssb_pipe_eco/6_final.spef $(HANDOFF_DIR)/spef/ssb_pipe_eco.spef
+	cp build/ssb_pipe_eco/6_fix.spef $(HANDOFF_DIR)/spef/ssb_pipe_eco.spef
 	cp build/ssb_top_eco/6_final.spef $(HANDOFF_DIR)/spef/ssb_top_eco.spef
 	@$(handoff_sums)
 	@echo "handoff-eco: $$(wc -l < $(HANDOFF_DIR)/SHA256SUMS) files in $(HANDOFF_DIR)"

@@ -5,8 +5,8 @@ design = "eco/ssb_pipe.json"
 # The ECO stage writes these from the signed routed pipe database.
 [files]
 synth = "build/ssb_pipe_eco/1_synth.v"
-odb = "build/ssb_pipe_eco/6_final.odb"
-gds = "build/ssb_pipe_eco/6_final.gds"
+odb = "build/ssb_pipe_eco/6_fix.odb"
+gds = "build/ssb_pipe_eco/6_fix.gds"
 
 [frozen]
 start = "build/ssb_pipe/6_final.odb"

@@ -50,8 +50,8 @@ sdc = ["constraints/ssb_top.shift.sdc"]
 
 [[macro]]
 name = "ssb_pipe"
-lef = "build/ssb_pipe_eco/ssb_pipe.lef"
-gds = "build/ssb_pipe_eco/6_final.gds"
+lef = "build/ssb_pipe_eco/6_fix.lef"
+gds = "build/ssb_pipe_eco/6_fix.gds"
 lib = { slow = "build/ssb_pipe_eco/ssb_pipe_SS.lib", typical = "build/ssb_pipe_eco/ssb_pipe_TT.lib", fast = "build/ssb_pipe_eco/ssb_pipe_FF.lib" }
 
 [[macro]]

@@ -13,7 +13,7 @@ scan-top:
 
 # The late change exists only as a routed database, and its results keep a folder of their own.
 scan-pipe-eco:
-	bash tests/scan/run.sh pipe build/ssb_pipe_eco/6_final.odb --out build/scan/ssb_pipe_eco
+	bash tests/scan/run.sh pipe build/ssb_pipe_eco/6_fix.odb --out build/scan/ssb_pipe_eco
 
 # One flop is taken out of a chain in a copy of each netlist, and the flush must fail on that chain alone.
 scan-faults:

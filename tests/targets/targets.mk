@@ -24,7 +24,7 @@ flat-timing:
 flat-timing-eco:
 	FLAT_OUT=build/flat_eco FLAT_VIEWS=flat \
 	    TOP_NETLIST=build/ssb_top_eco/6_final.v TOP_SPEF=build/ssb_top_eco/6_final.spef \
-	    PIPE_NETLIST=build/ssb_pipe_eco/6_final.v PIPE_SPEF=build/ssb_pipe_eco/6_final.spef \
+	    PIPE_NETLIST=build/ssb_pipe_eco/6_fix.v PIPE_SPEF=build/ssb_pipe_eco/6_fix.spef \
 	    bash tests/flat/run.sh final
 
 # FLAT_CLOCKS=ideal times a top that has no clock tree yet.
