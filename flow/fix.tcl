@@ -6,7 +6,8 @@
 # between two groups of registers 85 um apart). This stage reads the extraction of the ECO stage's
 # result at SS, TT and FF, judges slew on that extraction rather than on an estimate, buffers each
 # logic net that is still over, splits each clock leaf that is over, and routes only the nets that
-# it changed. Where nothing is over, the ECO stage's database and SPEF are copied unchanged.
+# it changed. Where nothing is over and no net is renamed (section NAMES), the ECO stage's
+# database and SPEF are copied unchanged.
 #
 # The late change's pipe runs the same stage on the ECO's final database: FIX_BUILD, FIX_FROM and
 # FIX_TO name the folder and the two databases, and FIX_LEVEL the level whose settings apply. That
@@ -21,6 +22,25 @@ set final [expr {[info exists ::env(FIX_FINAL)] && $::env(FIX_FINAL)}]
 file mkdir $build/reports
 read_db $build/$from.odb
 set block [ord::get_db_block]
+
+# NAMES
+# A net named as an instance is read from SPEF as that instance's pins (OpenSTA: "pin NAME:8 not
+# found") and keeps no parasitics. In run t18 the ECO stage's register-clock delay stages had
+# given 28 nets the name of their buffer, and sign-off found those nets without parasitics. Such
+# nets are renamed here, and the database is then extracted anew.
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] eq "NULL"} continue
+    set new ${name}_net
+    set suffix 0
+    while {[$block findNet $new] ne "NULL" || [$block findInst $new] ne "NULL"} {
+        set new ${name}_net[incr suffix]
+    }
+    $net rename $new
+    incr renamed
+}
+puts "fix: $renamed nets renamed that had an instance's name"
 # The clock slew bar is set at TT, so TT is loaded beside the two repair corners.
 set repair_corners {SS TT FF}
 source flow/corners.tcl
@@ -128,15 +148,26 @@ proc write_final {} {
     write_abstract_lef -bloat_occupied_layers $::build/$::to.lef
 }
 
-load_parasitics $build/$from.spef
+define_process_corner -ext_model_index 0 X
+if {$renamed} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $build/$to.spef
+    load_parasitics $build/$to.spef
+} else {
+    load_parasitics $build/$from.spef
+}
 lassign [report_state $build/reports/${to}_before.txt] logic clock
 if {![dict size $logic] && ![dict size $clock]} {
-    file copy -force $build/$from.odb $build/$to.odb
-    file copy -force $build/$from.spef $build/$to.spef
+    if {$renamed} {
+        write_db $build/$to.odb
+    } else {
+        file copy -force $build/$from.odb $build/$to.odb
+        file copy -force $build/$from.spef $build/$to.spef
+    }
     if {$final} {
         write_final
     }
-    puts "fix: nothing over, the database and SPEF of $from are kept"
+    puts "fix: nothing over, the cells and wires of $from are kept"
     exit 0
 }
 
@@ -319,7 +350,6 @@ if {$final} {
 }
 
 # RESULT
-define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/$to.spef
 load_parasitics $build/$to.spef
