@@ -27,7 +27,7 @@ set block [ord::get_db_block]
 # A net named as an instance is read from SPEF as that instance's pins (OpenSTA: "pin NAME:8 not
 # found") and keeps no parasitics. In run t18 the ECO stage's register-clock delay stages had
 # given 28 nets the name of their buffer, and sign-off found those nets without parasitics. Such
-# nets are renamed here, and the database is then extracted anew.
+# nets are renamed here, and the SPEF that the stage writes after routing carries the new names.
 set renamed 0
 foreach net [$block getNets] {
     set name [$net getName]
@@ -148,24 +148,28 @@ proc write_final {} {
     write_abstract_lef -bloat_occupied_layers $::build/$::to.lef
 }
 
+# Renamed nets find no parasitics in this SPEF, as before they were renamed. Extraction comes only
+# after routing: in this session ahead of the router it broke the routed wires (DRT
+# checkConnectivity), as it drops the router's patches.
 define_process_corner -ext_model_index 0 X
-if {$renamed} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $build/$to.spef
-    load_parasitics $build/$to.spef
-} else {
-    load_parasitics $build/$from.spef
-}
+load_parasitics $build/$from.spef
 lassign [report_state $build/reports/${to}_before.txt] logic clock
 if {![dict size $logic] && ![dict size $clock]} {
     if {$renamed} {
         write_db $build/$to.odb
+        if {$final} {
+            write_final
+        }
+        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+        write_spef $build/$to.spef
+        load_parasitics $build/$to.spef
+        report_state $build/reports/${to}_after.txt
     } else {
         file copy -force $build/$from.odb $build/$to.odb
         file copy -force $build/$from.spef $build/$to.spef
-    }
-    if {$final} {
-        write_final
+        if {$final} {
+            write_final
+        }
     }
     puts "fix: nothing over, the cells and wires of $from are kept"
     exit 0
