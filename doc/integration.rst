@@ -3,7 +3,7 @@ Integration of the stencil stream buffer
 
 The stencil stream buffer is integrated as one hard block (``ssb_top``, 880.0 x 293.0 um), placed once in each of the chip's eight compute clusters. It holds four instances of the hardened pipe (``ssb_pipe``, 204.174 x 154.440 um) along its north edge, each under its own tap bus. The chip sees only the top's ports, pins and views. The pipe's views are handed off as well, for timing across both levels and for the late change. What the ports do is specified in the interface note (Interface of the stencil stream buffer), and this note covers what the chip needs to place, clock, power and time the block.
 
-Figures name the run that made them: run p14 for the pipe and run t13 for the top, both with their whole sign-off runs. The pipe was built again as p15 with a shorter clock tree, as p16 with a denser power grid and as p17 with its ECO stage's repairs fixed, whose whole sign-off run is open only on its control mutants. The top was built on p16 as t16, with a whole sign-off run, and on p17 as t17, which has the flow's and flat timing's figures only so far. SRAM figures rest on typical-only views and are estimates. The design is not signed off (section Open items).
+Figures name the run that made them: run p14 for the pipe and run t13 for the top, both with their whole sign-off runs. The pipe was built again as p15 with a shorter clock tree, as p16 with a denser power grid and as p17 with its ECO stage's repairs fixed, whose whole sign-off run is open only on its control mutants. The top was built on p16 as t16, with a whole sign-off run, on p17 as t17, and as t18, which is t17 with a fix stage after its ECO stage (one slew buffer, one clock leaf split, 28 nets renamed), with a whole sign-off run and flat timing. SRAM figures rest on typical-only views and are estimates. The design is not signed off (section Open items).
 
 Clocks
 ------
@@ -115,7 +115,7 @@ Every budget counts from the mean clock arrival at the block's registers (sectio
 
 The tap budget is 650 ps because the operator array fans each tap out to its multipliers before its first flop. In ``func`` the ``scan_in`` and ``scan_out`` ports are timed at 300 ps for hold only, since their setup paths are false there (the reason is given beside the exception in the top's ``func`` SDC).
 
-The 800 ps budget leaves ``rst_n`` a window of 200 ps inside the block, which the derates on the two clock arrivals narrow further. In run t13 ``rst_n`` missed setup by 30.8 ps and hold by 35.3 ps at SS. The RTL now takes ``rst_n`` into a single capture register beside its pin (the plan, section Clock latency and the west ports), so that no minimum input delay is asked of the chip. With the clock latency of run t15 (about 530 ps at SS) the capture register read setup +19.3 ps and hold -21.3 ps at SS after one delay stage, so the window was still 2 ps short of closing in the flow's own timing (runs, Pipe run p15 and top run t15). In run t16, at about 545 ps, it is 8.5 ps short (setup +10.6 ps, hold -19.1 ps), and in t17 4.4 ps short (setup +13.4 ps, hold -17.8 ps), with flat timing at -11.3 ps of hold at SS. It stays open (section Open items). The block asks no minimum input delay of the chip; the fix lies in a shorter clock tree.
+The 800 ps budget leaves ``rst_n`` a window of 200 ps inside the block, which the derates on the two clock arrivals narrow further. In run t13 ``rst_n`` missed setup by 30.8 ps and hold by 35.3 ps at SS. The RTL now takes ``rst_n`` into a single capture register beside its pin (the plan, section Clock latency and the west ports), so that no minimum input delay is asked of the chip. With the clock latency of run t15 (about 530 ps at SS) the capture register read setup +19.3 ps and hold -21.3 ps at SS after one delay stage, so the window was still 2 ps short of closing in the flow's own timing (runs, Pipe run p15 and top run t15). In run t16, at about 545 ps, it is 8.5 ps short (setup +10.6 ps, hold -19.1 ps), and in t17 4.4 ps short (setup +13.4 ps, hold -17.8 ps). In t18's sign-off run the capture register misses hold by 15.7 ps at SS, 16.4 ps at TT and 16.2 ps at FF, and flat timing by 11.8 ps at SS: the register is clocked at about 545 ps (late) through the west branch and the port's reference register at about 488 ps (early), and the derates on those two paths take most of the window. It stays open (section Open items). The block asks no minimum input delay of the chip; the fix lies in a shorter clock tree.
 
 Inside the block, each pipe has budgets of its own, derived from the top's (the plan, section Timing budgets). They are part of the pipe's SDC and matter to the chip only for timing across both levels.
 
@@ -260,7 +260,7 @@ The top's chains are stitched again in every top build, so their lengths change 
 Late change
 -----------
 
-After first sign-off the pipe gets one ECO, and the chip sees it only on the tap buses. Taps whose points lie outside the volume's outer faces read as zero, and ``tap_interior`` follows a new rule, both from the bounds that already come with each tile's descriptor. Ports, pins, outline, latency, ``tap_valid`` and ``in_ready`` stay as they are, and so do the top's own netlist and layout. The interface note gives the behaviour in section Late change (ECO revision). The ECO stages are in place at both levels (``make eco-layout-pipe``, ``make eco-layout-top``). Their first results, on p14 and t13, are in the README. The ECO'd design is not signed off.
+After first sign-off the pipe gets one ECO, and the chip sees it only on the tap buses. Taps whose points lie outside the volume's outer faces read as zero, and ``tap_interior`` follows a new rule, both from the bounds that already come with each tile's descriptor. Ports, pins, outline, latency, ``tap_valid`` and ``in_ready`` stay as they are, and so do the top's own netlist and layout. The interface note gives the behaviour in section Late change (ECO revision). The ECO stages are in place at both levels (``make eco-layout-pipe``, ``make eco-layout-top``). On p17 the late change's pipe (``ssb_pipe_eco``, its views named ``6_fix``) is signed off with SIGNOFF PASS; its pins, outline and abstract are those of the frozen pipe, and its tap clock pins lie within 19.1 ps of their mean at SS. The top on that pipe (``make eco-layout-top``, on t18) keeps the frozen top's cells and wires; timed alone on the ECO pipe's views it reads setup +6.1 ps at SS and +71.5 ps at FF, and hold misses only on ``rst_n``, as in the frozen top. Its whole sign-off run had not ended when this note was written.
 
 Hand-off views
 --------------
@@ -313,12 +313,9 @@ Open items
 The design is not signed off. These rows stand in ``signoff/pending`` with their figures:
 
 - Pipe control mutants: 13 of 20 caught, against a bar of 14 (p14 to p17). Slack, slew and drop of the pipe pass in p17.
-- Top slack: setup -30.8 ps at SS on ``rst_n``, the return gate's enable and the distributor's paths into pipe 3, and hold -35.3 ps at SS, -20.5 ps at TT and -14.6 ps at FF on ``rst_n`` (t13).
-- Top slew: 96 pins over the 320 ps limit at SS, most of them leaf inputs of the slot clock trees (t13).
-- Top clocks: the reorder buffer's return-data registers are clocked up to 120.4 ps before the mean at SS, and 18 slot register clock pins reach 158.7 ps of slew at TT (t13).
-- Timing across both levels (t17 with p17): setup passes in every session, and the four pipes' tap registers lie within 23.0 ps at SS, 22.5 ps at TT and 28.4 ps at FF of their mean (bar 50 ps). Hold misses only on ``rst_n`` at SS, by 11.3 ps in func and 12.8 ps in shift (t16: 62.0 ps at SS on ``clk`` into the register clock's domain).
-- The late change's pipe on p17: two tap register clock pins at 61.3 ps of slew at TT against 60 ps.
+- Top slack (t18): setup passes in both modes at every corner; hold misses only on ``rst_n`` into its capture register, by 15.7 ps at SS, 16.4 ps at TT and 16.2 ps at FF in func (section Port budgets).
+- Timing across both levels (t18 with p17): setup passes in every session (+4.4 ps at SS), and the four pipes' tap registers lie within 23.6 ps at SS, 21.9 ps at TT and 27.7 ps at FF of their mean (bar 50 ps). Hold misses only on ``rst_n`` at SS, by 11.8 ps in func and 11.2 ps in shift.
 - The top's level check, which stays open while the pipe is not signed off.
-- The size ceilings of the locked limits, which are twice the requirements' estimates. This row is not a miss.
+- The top on the late change's pipe: the same ``rst_n`` window as the frozen top.
 
-The late change's layout has not been signed off at either level, and release 1.0 is not made.
+The late change's pipe (``ssb_pipe_eco``) is signed off (SIGNOFF PASS). The top on it has no finished sign-off run. Release 1.0 is not made, because a release allows nothing open.

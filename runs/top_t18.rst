@@ -1,0 +1,155 @@
+Top run t18: the fix stage on t17, and the late change signed on the pipe
+========================================================================
+
+Run t18 is t17 (top on p17, both built with the flow of commit bca8c58) with one stage more at each level, the fix stage of ``flow/fix.tcl`` between the ECO stage and the final stage (commit 2f5f1f5, net renaming added in commit 6f3c4db). Every earlier stage kept its database, because its inputs did not change. The late change's pipe got the same stage after its insertion (``make eco-fix-pipe``). Slacks are at SS for setup and at FF for hold unless said otherwise.
+
+Why a fix stage
+---------------
+
+The ECO stage repairs slew with ``repair_design``, which judges routed nets by their placement estimate, and its full reroute moves slews again. In t17 it left ``_51093_/A2`` at 385.9 ps at SS (an OA222x2 driving one load 86 um away, 270 ps at its own output), which its repair saw in both rounds. The partial sign-off run of t17 also found four register clock pins over the 60 ps bar at TT (72.8 ps): pipe 2's slot 0 leaf buffer stands between two groups of registers 85 um apart, and the four pins of the far group hang at the end of a 47 um branch. The late change's pipe had two tap clock pins at 61.3 ps at TT on a crossbar leaf of 39 loads.
+
+The fix stage reads the routed database's extraction at SS, TT and FF and judges slew on it. A logic net with a pin over 95% of 320 ps gets one BUFx12f beside its driver. A clock leaf with register pins over 55 ps at TT (5 ps under the bar, because sign-off's extraction read t17's clock pins 2.2 ps above the flow's) is split: a copy of its buffer, fed from the same net, takes the pins nearer the slow pins' centroid than the buffer, so those pins keep their number of stages. Only the changed nets lose their wires, and the detailed router runs again. With nothing over and no net renamed, the stage copies its input.
+
+What it did
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Found (flow extraction)
+     - Edit
+     - Result
+   * - p17
+     - nothing over 304 ps or 55 ps
+     - none; database and SPEF copied
+     - final stage kept
+   * - t17 (t18)
+     - ``_51093_/A2`` 385.9 ps at SS; 4 clock pins 72.3 to 72.8 ps at TT
+     - one BUFx12f_ASAP7_75t_SL after ``_51080_``; a copy of ``clkbuf_leaf_23`` of pipe 2's slot 0 takes 4 of its 10 loads; 28 nets renamed (below)
+     - 0 pins over, 0 routing violations, setup +5.2 to +6.1 ps
+   * - late change on p17
+     - 7 clock pins 55.3 to 61.3 ps at TT
+     - a copy of ``clkbuf_leaf_17_u_crossbar.tap_clk`` takes 9 of its 39 loads
+     - 0 pins over, 0 routing violations, setup +14.1 ps, hold +5.2 ps
+
+The top's stage took 34 min, 26 of them in detailed routing (peak 28.4 GB on 12 threads), and the late change's pipe's under 20 min. The stage's report of worst hold with SS, TT and FF loaded together (-164.2 ps) is the divided clock taking the slow corner's latency at the fast corner, which the ECO stage also sees and sign-off, one corner at a time, does not.
+
+The pipe's final stage was not run again: its input (``5_4_fix.odb``) is a byte copy of the ECO stage's database, and a run of the final stage on that database in a scratch folder wrote the same database, DEF, netlist and abstract byte for byte, and a SPEF that differs only in its date line. Its stamp was written with the new input list (``make final-pipe OPENROAD=true``), so that the pipe's views and the late change's insertion, which read its SPEF, were kept. The first fix stage runs of the top and of the late change's pipe were made in scratch folders with the committed script and the same thread count, and their outputs were copied into the build folder and stamped the same way.
+
+Names
+-----
+
+The top's first whole sign-off run on t18 (``signoff run -j 8 signoff/ssb_top.toml --record``, stopped after 36 min) failed ``parasitics``: 28 of 47,189 nets had no or partial parasitics at SS, TT and FF, all named ``divided_hold_*``. The ECO stage's register-clock delay stages (commit 43eaa15) name each buffer and its output net with the same stem, and ``insert_buffer`` appends one count to both, so each of these 28 nets has its buffer's name. OpenSTA then reads the SPEF node ``divided_hold_115169:8`` as a pin of that instance (``STA-1652 pin not found``), and the net keeps no parasitics. The same run had passed ``lock``, ``design``, ``bench``, ``coverage``, ``size``, ``placement``, ``mutants``, ``lvs``, ``electrical`` (no pin over, where t17 had one) and ``corners``, and ``slack`` was open on ``rst_n`` alone (hold -15.7 ps at SS). The fix stage now renames a net that shares an instance's name and extracts the database anew before it reads slews. The ECO stage still writes those names; its script was not changed, because that would build both levels' ECO stages again.
+
+Sign-off of t18
+---------------
+
+``signoff run -j 10 signoff/ssb_top.toml --record`` at commit 3e29bfe, on the database with the renamed nets, took 95 minutes beside the late change's runs:
+
+.. code-block:: text
+
+   OPEN  slack        30 of 36 items passed, 1828 s
+         fail hold/func/SS: -0.015666 ns (at least 0), rst_n to reset_west$_DFF_P_/D; 1 of 21785 endpoints miss
+         (the same endpoint at TT -16.4 ps and FF -16.2 ps, and in shift -18.4, -16.8 and -15.9 ps)
+   PASS  electrical   13 of 13 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  clocks       13 of 13 items passed
+   PASS  ir           2 of 2 items passed
+   OPEN  levels       0 of 1 items passed
+         fail ssb_pipe: build/signoff/ssb_pipe/report.json says OPEN
+   SIGNOFF OPEN ssb_top (not signed off): 27 passed; open: slack, levels
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - t16
+     - t17 (partial run)
+     - t18
+   * - Setup at SS, func (ps)
+     - passes
+     - +5.2
+     - +6.1
+   * - Hold at SS / TT / FF, func (ps)
+     - -62.0 / -47.1 / -37.7
+     - -18.4 / -17.6 / -16.2
+     - -15.7 / -16.4 / -16.2 (``rst_n`` alone)
+   * - Logic pins over 320 ps (worst at SS)
+     - 0
+     - 1 (385.9 ps)
+     - 0
+   * - Clock pins over 60 ps at TT (worst)
+     - 1 (63.5 ps)
+     - 4 (72.8 ps)
+     - 0 (49.2 ps)
+   * - Port registers from their mean, ``clk`` at SS / TT / FF (ps, bar 50)
+     - 50.7 at worst
+     - 28.4 / 18.1 / 12.3
+     - 27.9 / 17.4 / 11.7
+   * - IR drop VDD / VSS (% of 0.7 V, bar 2.0)
+     - not in this record
+     - not run
+     - 1.850 / 1.949
+   * - Placed cells / cell area (um2)
+     - n/a / 7,451.6
+     - n/a
+     - 42,853 / 7,496.3
+
+The ``rst_n`` hold miss is the west window of the plan (section Clock latency and the west ports). In the SS path report the port's reference register (``u_distributor.g_pipe[2].skid_data[25]``) arrives at 487.8 ps early and the capture register at 545.3 ps late, through the west branch (``west_registers_delay``, ``clkbuf_west_1`` to ``_7``); the data path from the pin is 54.5 ps with its one delay stage, against 70.1 ps needed. Setup at that register passes at TT and FF by 50.5 and 71.5 ps, and at SS it is not the worst path. This is the third build whose latency was lowered for this window (t15, t16, t17), and the row stays in ``signoff/pending``.
+
+Flat timing
+-----------
+
+``FLAT_JOBS=1 make flat-timing`` on t18 and p17, on the renamed database:
+
+.. code-block:: text
+
+   mode   corner   setup flat    setup top setup TNS flat    hold flat     hold top     tap skew
+   func   SS              4.4          6.1            0.0        -11.8        -16.3    23.6/50.0
+   func   TT             29.2         49.4            0.0          1.0        -17.5    21.9/50.0
+   func   FF             41.8         71.5            0.0          2.9        -16.2    27.7/50.0
+   shift  SS           8161.5       8168.0            0.0        -11.2        -16.6   23.4/500.0
+   shift  TT           8394.3       8415.0            0.0          0.3        -18.0   22.2/500.0
+   shift  FF           8526.1       8556.9            0.0          2.9        -15.8   28.1/500.0
+   flat_timing: FAIL, 2 of 12 sessions
+
+Both misses are ``rst_n`` at SS. A first run on the database before the nets were renamed read the same func figures. ``FLAT_JOBS=1 make handoff`` then wrote the hand-off views of p17 and t18 (42 files, the flat report with its two misses among them).
+
+The late change's pipe
+----------------------
+
+``signoff run -j 4 signoff/ssb_pipe_eco.toml --record`` on the fix stage's result failed first only on its pending row (``nothing fails under the pending row ssb_pipe_eco:clocks: remove the row``), since the row was read when the run started. With the row removed, the same command passed (29 checks). The fix stage was then run again at commit 3e29bfe (the same DEF, netlist, abstract, views and GDS; the database differs only in its stored extraction corner), and the run was repeated on that result:
+
+.. code-block:: text
+
+   PASS  clocks       10 of 10 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS ssb_pipe_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its tap clock pins read at most 49.1 ps of slew at TT (61.3 ps before the split), its port registers lie within 19.1 ps of their mean at SS, setup +14.1 ps at SS and hold +5.2 ps at FF. The late change's pipe is the first level of the project with SIGNOFF PASS.
+
+The top on the late change's pipe
+---------------------------------
+
+``make eco-layout-top eco-gds-top`` on t18 checked the ECO pipe's abstract against the frozen pipe's (size, pins and obstruction layers), wrote the top's database with the ECO pipe in all four instances, timed it alone on the ECO pipe's views and streamed it:
+
+.. code-block:: text
+
+   eco_top: corner=SS mode=func pipe_views=build/ssb_pipe_eco setup_wns_ps=6.1 setup_tns_ps=0.0 hold_wns_ps=-15.7 hold_tns_ps=-15.7
+   eco_top: corner=FF mode=func pipe_views=build/ssb_pipe_eco setup_wns_ps=71.5 setup_tns_ps=0.0 hold_wns_ps=-16.2 hold_tns_ps=-16.2
+
+These are the frozen top's figures; the hold miss is ``rst_n``. Its sign-off run (``signoff run -j 5 signoff/ssb_top_eco.toml --record``) was stopped by the kernel's out-of-memory killer 10 minutes in, when it ran beside t18's sign-off with both in their grid checks (46 of 47 GB in use); it was started again at -j 4 and had not ended when this record was written. A row ``ssb_top_eco:slack`` stands in ``signoff/pending`` for the ``rst_n`` window that it inherits.
+
+Open after this run
+-------------------
+
+- ``rst_n`` hold at the top (rows ``ssb_top:slack``, ``flat_timing``, ``ssb_top_eco:slack``), as above.
+- The top's level check, while the pipe's own run stays open on its control mutants.
+- The ECO stage still names its register-clock delay nets after their buffers; the fix stage renames them. ``flow/fix.tcl`` repeats the locking legalization of ``flow/eco.tcl`` and ``flow/eco_insert.tcl`` (the ``duplicates`` tool lists both pairs); merging them would change the inputs of built stages and was left for the next build of both levels.
+
+
+Excerpts
+--------
+
+Excerpts of these runs' logs and reports are in ``runs/excerpts``, copied with ``grep`` from the build folder and the sign-off logs: ``t18_fix_stage.txt`` and ``ssb_pipe_eco_fix_stage.txt`` (the fix stage's reports before and after, and its ``fix:`` log lines), ``t18_signoff.txt`` and ``ssb_pipe_eco_signoff.txt`` (each check's verdict line), and ``t18_flat_timing.txt`` (the flat timing table).

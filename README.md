@@ -2,18 +2,18 @@
 
 The stencil stream buffer feeds the four point-operator arrays of one compute cluster of a seismic and weather accelerator. Each of its four pipes takes one FP32 point a cycle of a 32 x 32 point tile and sends one radius-4 star window (25 taps, 800 bits) a cycle. The top level fetches the tiles over the memory NoC, puts the returns back in order and hands each pipe its point stream. It is built in ASAP7 at 1.0 GHz as one hardened pipe partition (`ssb_pipe`, nine 256x128 plane banks and four 64x64 line banks), placed four times, and a top level (`ssb_top`, two 256x256 reorder-buffer macros), 54 SRAM macros in all.
 
-![Top of run t17](doc/images/ssb_top.png)
+![Top of run t18](doc/images/ssb_top.png)
 
-The top of run t17: the four pipe instances along the north edge, the clock trunk from the `clk` pin on the west edge to the four pipes' clock pins, and the reorder buffer's two macros at the middle of the south edge. `make pictures` writes it and the routed pictures of both levels (`doc/images/ssb_top_route.png`, `doc/images/ssb_pipe_route.png`) from the final databases.
+The top of run t18: the four pipe instances along the north edge, the clock trunk from the `clk` pin on the west edge to the four pipes' clock pins, and the reorder buffer's two macros at the middle of the south edge. `make pictures` writes it and the routed pictures of both levels (`doc/images/ssb_top_route.png`, `doc/images/ssb_pipe_route.png`) from the final databases.
 
 ## Targets and results
 
-RTL freeze is declared at commit 5a6cfb2, with the outlines below (the plan, section RTL freeze), and the RTL has one change since, `rst_n`'s capture register (commit d9379df). The pipe's sign-off figures come from run p17 (flow of commit bca8c58, `signoff run -j 4 --record`, run twice, the second time at commit 9c0774d after its two stale pending rows were removed), the last whole sign-off run of the pipe. The top's sign-off figures come from run t16, built on p16 (`make gds-top`, flow of commit f82736a), with its whole sign-off run (`signoff run --record`), and t13's are kept beside them for comparison. Run t17 built the top on p17 with the ECO stage of commit bca8c58 (`make gds-top`, 2 h 47 min); it has the flow's figures and flat timing (`make flat-timing`) but no sign-off run yet, and its figures are marked t17. The late change's figures come from `make eco-layout-pipe` on p17 with the insertion of commit d12be49 and its sign-off run (`signoff run -j 4 signoff/ssb_pipe_eco.toml --record`). Sign-off figures are from `signoff run` at full size with extracted parasitics and 5% OCV. SRAM figures rest on typical-only fakeram views and are estimates.
+RTL freeze is declared at commit 5a6cfb2, with the outlines below (the plan, section RTL freeze), and the RTL has one change since, `rst_n`'s capture register (commit d9379df). The pipe's sign-off figures come from run p17 (flow of commit bca8c58, `signoff run -j 4 --record`, run twice, the second time at commit 9c0774d after its two stale pending rows were removed), the last whole sign-off run of the pipe; the fix stage of commit 3e29bfe leaves p17 unchanged. The top's sign-off figures come from run t18: t17 (top on p17, flow of commit bca8c58) with the fix stage of commits 2f5f1f5 to 3e29bfe, built by `make gds-top` at commit 3e29bfe, and its whole sign-off run (`signoff run -j 10 signoff/ssb_top.toml --record`); t16's and t13's are kept beside them for comparison. The late change's figures come from `make eco-layout-pipe` on p17 with the insertion of commit d12be49 and the fix stage of commit 3e29bfe, with its sign-off run (`signoff run -j 4 signoff/ssb_pipe_eco.toml --record`), and from `make eco-layout-top eco-gds-top` on t18 with that pipe (timing of the top alone on the ECO pipe's views; its whole sign-off run had not ended when these figures were written). Sign-off figures are from `signoff run` at full size with extracted parasitics and 5% OCV. SRAM figures rest on typical-only fakeram views and are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock `clk`, setup at SS (0.63 V, 100 C) | 1.0 GHz, slack not negative | pipe +21.0 ps (p17; p16 -3.2 ps); top passes at every corner (t16; t13 -30.8 ps), flat of t17 +3.6 ps at SS, +29.8 ps at TT, +41.2 ps at FF (t16: +8.7 ps at SS) | signoff p17, t16; `make flat-timing` |
-| Hold | not negative at every corner | pipe +5.3 ps at FF (p17; p16 -8.2 ps); top -62.0 ps at SS, -47.1 ps at TT, -37.7 ps at FF in func and -25.3 ps in shift, `clk` into the register clock's domain (t16; t13 -35.3 ps at SS); flat of t17 -11.3 ps at SS on `rst_n` alone, +3.0 ps at TT, +1.4 ps at FF, -12.8 ps at SS in shift (t16: -62.0 ps) | signoff p17, t16; `make flat-timing` |
+| Clock `clk`, setup at SS (0.63 V, 100 C) | 1.0 GHz, slack not negative | pipe +21.0 ps (p17; p16 -3.2 ps); top +6.1 ps at SS and passing at every corner in both modes (t18; t13 -30.8 ps), flat of t18 +4.4 ps at SS, +29.2 ps at TT, +41.8 ps at FF | signoff p17, t18; `make flat-timing` |
+| Hold | not negative at every corner | pipe +5.3 ps at FF (p17; p16 -8.2 ps); top misses only on `rst_n` into its capture register, -15.7 ps at SS, -16.4 ps at TT, -16.2 ps at FF in func and -18.4 ps at SS in shift (t18; t16 -62.0 ps at SS on `clk` into the register clock's domain); flat of t18 -11.8 ps at SS on `rst_n` alone, +1.0 ps at TT, +2.9 ps at FF, -11.2 ps at SS in shift | signoff p17, t18; `make flat-timing` |
 | Register clock `clk_reg` | 500 MHz, divided from `clk`, synchronous | generated clock on the bypass mux, with a root buffer after it; its port registers pass the port-skew check | signoff t13 `clocks` |
 | Modes | `func`, and `shift` at 100 MHz | both timed at SS, TT and FF at both levels | signoff |
 | Uncertainty | 30 ps setup, 8 ps hold | in the SDC of both levels | signoff `sdc` |
@@ -23,10 +23,10 @@ RTL freeze is declared at commit 5a6cfb2, with the outlines below (the plan, sec
 | Pipe utilization at the start | 52% | 51.9% | p1 |
 | Outlines (frozen) | pipe about 200 x 165 um; top about three times as wide as tall | pipe die 204.174 x 154.440 um (31,533 um2, the goal); top 880.0 x 293.0 um (3.0) | floorplans, signoff `size` |
 | Channels between pipes | at most 12 um | 10 um | floorplan check |
-| Port-register skew at the tap ports | 5% of the period or 30 ps | pipe passes signoff `clocks` (p17); flat across the four pipes, t17: 23.0 ps at SS, 22.5 ps at TT, 28.4 ps at FF against 50 ps (t16: 29.4, 38.4, 44.9 ps) | signoff p17, `make flat-timing` on t17 |
-| Slew | 320 ps at every pin | pipe: none over at any corner, worst 272 ps (p17; p16: 26 scan-enable pins over at FF, up to 341.5 ps); top: none over (t16; t13: 96 at SS), the pipes' data inputs included, which now carry a 60 ps limit in the pipe's views; t17: one logic pin at 385.9 ps at SS (partial sign-off run) | signoff p17, t16; t17 partial |
-| Static IR drop | 3% a rail over both levels (1.0% pipe, 2.0% top) | pipe 0.421% VDD, 0.507% VSS (p17; p15 1.020% VDD); top 1.84% VDD, 1.93% VSS (t13) | signoff p17 `ir`, t13 |
-| DRC, LVS | no rule beyond a stock block's | pipe pass, pass (p17); top pass, pass (t16) | signoff |
+| Port-register skew at the tap ports | 5% of the period or 30 ps | pipe passes signoff `clocks` (p17, and the late change's pipe: 19.1 ps); the top's port registers within 27.9 ps of their mean at SS (t18); flat across the four pipes, t18: 23.6 ps at SS, 21.9 ps at TT, 27.7 ps at FF against 50 ps (t16: 29.4, 38.4, 44.9 ps) | signoff p17, t18, `make flat-timing` on t18 |
+| Slew | 320 ps at every pin; clock pins 60 ps at TT | pipe: none over at any corner, worst 272 ps (p17; p16: 26 scan-enable pins over at FF, up to 341.5 ps); top: none over at any corner, the pipes' data inputs included (which carry a 60 ps limit in the pipe's views), and clock pins at most 49.2 ps at TT (t18; t17: one logic pin at 385.9 ps at SS and four clock pins at 72.8 ps at TT) | signoff p17, t18 |
+| Static IR drop | 3% a rail over both levels (1.0% pipe, 2.0% top) | pipe 0.421% VDD, 0.507% VSS (p17; p15 1.020% VDD); top 1.850% VDD, 1.949% VSS (t18; t13 1.84%, 1.93%) | signoff p17 `ir`, t18 |
+| DRC, LVS | no rule beyond a stock block's | pipe pass, pass (p17); top pass, pass (t18); the late change's pipe pass, pass | signoff |
 | Throughput | 1.0 points a cycle a pipe | 1.0000 | bench, `test=workload` and `test=deep` |
 | Bank address to last tap | at most 7 cycles | 7 line feed, 6 the rest | RTL assertions, every bench run |
 | Cells at synthesis | pipe 24,000, top 15,000 (estimates) | pipe 17,439, top 33,219 | signoff `size`, synthesis |
@@ -34,11 +34,11 @@ RTL freeze is declared at commit 5a6cfb2, with the outlines below (the plan, sec
 | Mutants | 85% of 30, 70% of 20 in control | top passes; pipe 29 of 30, 13 of 20 (open) | signoff `mutants` |
 | Coverage | 90% of lines and branches | top 99.3% and 99.4%, pipe 100% and 100% | signoff `coverage` |
 | Protocol models | no error, under five minutes | 3 of 3 pass, 2 min 38 s | `make model` |
-| Late change (ECO) | taps outside the volume read zero; signed at both levels | patched RTL, model and bench pass at both levels (`make eco-bench`); on p17 the inserted cells route with 0 violations and `ssb_pipe_eco` passes frozen, slack, electrical, DRC and LVS and fails on two tap clock pins at 61.3 ps of slew at TT (bar 60); the top on the ECO pipe is not built | `make eco-layout-pipe`, signoff `ssb_pipe_eco` |
+| Late change (ECO) | taps outside the volume read zero; signed at both levels | patched RTL, model and bench pass at both levels (`make eco-bench`); on p17 the inserted cells route with 0 violations, the fix stage splits the crossbar's tap clock leaf, and `ssb_pipe_eco` is **SIGNOFF PASS** (29 checks; clock pins at most 49.1 ps of slew at TT, was 61.3 ps); the top on the ECO pipe (t18) is laid out and streamed, with setup +6.1 ps at SS and +71.5 ps at FF and hold -15.7 and -16.2 ps on `rst_n` alone (the frozen top's window); its sign-off run is not finished | `make eco-layout-pipe`, signoff `ssb_pipe_eco`, `ssb_top_eco` |
 
 ## Status
 
-The design is not signed off. The last whole sign-off runs are p17 (pipe, SIGNOFF OPEN with only its control mutants open), t16 (top, with setup and slew passing; hold, two clock items and the level check open, and `electrical` failed only on its stale pending row) and `ssb_pipe_eco` on p17 (the late change's pipe, open on the clock slew of two pins). Run t17 of the top has flow and flat figures and a partial sign-off run (slack, electrical, clocks), in which setup passes everywhere and hold misses only on `rst_n` (-18.4 ps at SS). `runs/signoff.csv` holds their figures. Every miss is listed in `signoff/pending` with its figure.
+The design is not signed off. The last whole sign-off runs are p17 (pipe, SIGNOFF OPEN with only its control mutants open), t18 (top, SIGNOFF OPEN: 27 checks pass, electrical, clocks, parasitics, IR, DRC and LVS among them; open are hold on `rst_n` alone and the level check, which waits for the pipe) and `ssb_pipe_eco` (the late change's pipe, **SIGNOFF PASS**, 29 checks). The sign-off run of the top on the late change's pipe had not ended when these figures were written. `runs/signoff.csv` holds the figures of these runs. Every miss is listed in `signoff/pending` with its figure.
 
 Closed:
 
@@ -49,6 +49,7 @@ Closed:
 - The pipe's VDD drop: in p15 the cells at a channel's edge hung 3.9 um of rail from the channel's one strap (7.14 mV against 7.0 mV). With M5 straps at 2.7 um (commit 2b90e19) p16 reads 0.44% VDD and 0.53% VSS at sign-off.
 - Pipe slack and slew (p17, commits 00e6ce1 and bca8c58): p16's misses came from its ECO stage, which judged the nets that it created by wire load and then rerouted. New nets are now estimated on placement beside the routed nets' extraction, hold is repaired again in the second round, and placement bounds fanout at 32, which split the 82-load scan-enable net. p17 reads setup +21.0 ps at SS, hold +5.3 ps at FF and no pin over the slew limit (worst 272 ps) at sign-off.
 - Register-clock hold (t17, commits 43eaa15 and bca8c58): with SS and FF loaded together the flow read the crossings from `clk` 178.4 ps too low at FF and left every register-clock data pin out of hold repair, so t16 missed by 62.0 ps at SS there. The ECO stage now pads those crossings on the slow corner's figure, which is right, and the register clock's own paths on both corners. Flat timing of t17 misses hold only on `rst_n` (-11.3 ps at SS), and passes at TT and FF (t16: -62.0, -47.1, -37.7 ps).
+- Slew left after the ECO stage (t18 and the late change's pipe, commits 2f5f1f5 to 3e29bfe): the ECO stage repairs slew on placement estimates, and a routed net or clock leaf could stay over. A fix stage after it (`flow/fix.tcl`) reads the routed extraction at SS, TT and FF, buffers each logic net over 95% of the 320 ps limit, splits each clock leaf with a register pin over 55 ps at TT (a copy of the leaf's buffer takes the far pins), and routes only the changed nets. On t17 it buffered `_51093_`'s net (385.9 ps at SS) and split pipe 2's slot 0 leaf (72.8 ps at TT); on the late change's pipe it split the crossbar's tap leaf (61.3 ps at TT); on p17 it found nothing and kept the database. It also renames nets that share an instance's name: the ECO stage's register-clock delay stages had given 28 nets their buffer's name, and OpenSTA then read those nets without parasitics, which failed the top's `parasitics` check.
 - Top setup and the tap-register spread: in t16 the final database meets setup (+9.5 ps) and flat timing meets setup in every session (+8.7 ps at SS) with the four pipes' tap registers within 29.4, 38.4 and 44.9 ps of their mean at SS, TT and FF. The causes were the trunk's west half routed beside dense wiring (now double spacing on the trunk's nets), pipe input pins driven at up to 1.8 ns of slew (now a 60 ps limit in the pipe's views) and the ECO stage's first round judging its new nets by wire load (setup is now repaired again in its second round).
 - Top clock trunk (commit bfd3d40): the pipes hang from a matched trunk of 747 um and seven SLVT stages. Built alone it reaches the four pipe pins within 1.3 ps at SS, TT and FF. The plan's 200 ps for the trunk is out of reach (318 ps at SS), and the plan carries that split. With p15's tree the top's registers sit at 527.2 ps in t15 (t13: 660.8 ps).
 - The top's floorplan placed the reorder buffer's banks in name order, so every return bit crossed both banks and 1,461 cells filled the channel between their backs, the cause of t14's logic slews. The low half's bank now stands beside its pins and the channel is blocked (commit df8eac0). In t15 global route reads setup +40.9 ps with no slew miss in its report (t14: -30.8 ps and 195 report lines).
@@ -57,21 +58,21 @@ Closed:
 - The pipe's mutant survivor 105 replayed: the difference stays on a line-lane clock gate and reaches no port or macro pin (runs, Pipe mutants).
 - The late change as patches in `eco/` (one new module, `ssb_tap_mask`, the model's zero and interior rules, two ECO bench runs), reviewed before it was written (findings L1 to L3). `make eco-bench` passes lock, design, bench, coverage and mutants at both levels.
 - The late change's layout stages: `make eco-layout-pipe` inserts `ssb_tap_mask` into the final pipe database, `make eco-layout-top` checks the ECO pipe's abstract against the frozen pipe's (size, pins, obstruction layers) and times the top on the ECO pipe's views at SS and FF, `make eco-gds-top` streams the top with the ECO pipe, and `make signoff` ends with `signoff-eco` (both ECO configurations, flat timing and the scan shift on the ECO'd pipe). On t13 with p14's ECO the top read the frozen top's figures at SS and FF with the same endpoints, and the ECO'd pipe's scan shift passed.
-- Hand-off targets `make handoff` and `make handoff-eco`, and the integration notes (doc, Integration notes).
+- The late change's pipe on p17 is signed off: `ssb_pipe_eco` is SIGNOFF PASS with 29 checks (frozen outline, pins and placement, slack, electrical, clocks, DRC, LVS, IR, mutants), after the fix stage split its tap clock leaf (61.3 ps to at most 49.1 ps of slew at TT).
+- Top slew, clocks and parasitics (t18): no logic pin over 320 ps and no clock pin over 60 ps at TT (worst 49.2 ps), port registers within 27.9 ps of their mean, and every net extracted, in its whole sign-off run.
+- Hand-off targets `make handoff` and `make handoff-eco`, and the integration notes (doc, Integration notes). `make handoff` ran on p17 and t18 (42 files, the flat report with its two `rst_n` misses among them).
 - Our own checks beside the command (`make signoff-scripts`, each seen to fail on a bad input with `make signoff-scripts-faults`), and the scan shift simulation on the final netlists.
 
 Open:
 
-- Top clocks (t17, partial sign-off run): the port registers now pass at every corner (worst 28.4 ps; t16: 50.7 ps), and four clock pins under pipe 2's slot tree exceed 60 ps of slew at TT (72.8 ps).
-- The `rst_n` window: after one delay stage the ECO stage read setup +13.4 ps and hold -17.8 ps at its capture register in t17 (t16: +10.6 and -19.1 ps), and flat timing misses hold by 11.3 ps at SS. The derates on the clock paths of its reference and capture registers, near 545 ps at SS, take some 127 ps of the 162 ps left after the budgets and uncertainty. It needs L some 100 ps lower. A study of the trunk found only a wider M6 wire to lower it (239 ps instead of 323 ps at SS on global-route parasitics), which the flow's extraction does not credit, and a non-scan capture flop has no smaller setup and hold (runs, Pipe run p17 and top run t17).
-- Flat timing of t17 fails 2 of 12 sessions, both on the `rst_n` window at SS (-11.3 ps in func, -12.8 ps in shift). Setup passes in every session (+3.6 ps at SS).
-- The top's logic slew in t17 (row `ssb_top:electrical`): `_51093_/A2` at 385.9 ps at SS and 328.6 ps at TT in the partial sign-off run, on an 86 um net that routed to 45 fF, because the slew repair judges routed nets by their placement estimate.
-- A whole sign-off run of t17 (about 2 h 10 min) and the top's ECO layout on the ECO pipe are not made.
+- The `rst_n` window (rows `ssb_top:slack`, `flat_timing`, `ssb_top_eco:slack`): t18's sign-off misses hold by 15.7 ps at SS, 16.4 ps at TT and 16.2 ps at FF on `rst_n` into its capture register, and flat timing by 11.8 ps at SS. In the path report the port's reference register arrives at 487.8 ps (early) and the capture register at 545.3 ps (late) at SS, and the derates on those two clock paths take most of the 162 ps that the budgets and uncertainty leave. It needs L some 100 ps lower. Three builds lowered L for it (t15, t16, t17: from 660 ps to about 545 ps); a study of the trunk found only a wider M6 wire to lower it further (239 ps instead of 323 ps at SS on global-route parasitics), which the flow's extraction does not credit, and a non-scan capture flop has no smaller setup and hold (runs, Pipe run p17 and top run t17, and Top run t18).
+- Flat timing of t18 fails 2 of 12 sessions, both on the `rst_n` window at SS (-11.8 ps in func, -11.2 ps in shift). Setup passes in every session (+4.4 ps at SS).
+- The sign-off run of the top on the late change's pipe (`ssb_top_eco`) had not ended when these figures were written; its first start was stopped by the out-of-memory killer beside t18's run. The ECO stage still gives its register-clock delay nets the names of their buffers, which the fix stage renames, and `flow/fix.tcl` repeats the locking legalization of the ECO scripts; both wait for the next build of both levels, since changing those scripts rebuilds their stages.
 - Clock nets route on M5 to M7 without a non-default rule: with double spacing on every clock net, global route stopped with `STA-0341` in t14.
 - Pipe mutants: 13 of 20 control mutants caught (bar 14); the survivors are equivalent under the interface rules in a scratch formal run.
 - The top's level check stays open while the pipe is not signed off.
-- The late change on p17 (row `ssb_pipe_eco:clocks`): two tap register clock pins at 61.3 ps of slew at TT against 60 ps, on a crossbar leaf of 39 loads that reads 52.6 ps in the frozen p17. The ECO's sign-off at the top, the top's ECO layout, the hand-off views from these databases and release 1.0 are not made.
-- `make signoff` from a clean checkout has not been timed in one session. p17 took 2 h 10 min from synthesis to its views (its global route 33 min and its ECO stage 55 min, after the fanout bound), t17 2 h 47 min from its floorplan to GDS, the pipe's whole sign-off run 30 min beside the top's build, and t16's top sign-off 2 h 8 min, so the whole takes near 5 h 30 min before the late change, more than five hours.
+- Release 1.0 is not made, because a release allows nothing open.
+- `make signoff` from a clean checkout has not been timed in one session. p17 took 2 h 10 min from synthesis to its views (its global route 33 min and its ECO stage 55 min, after the fanout bound), t17 2 h 47 min from its floorplan to GDS, t18's fix stage 34 min more, the pipe's whole sign-off run 30 min beside the top's build, and t18's top sign-off 95 min, so the whole takes near 6 h before the late change, more than five hours.
 - Where the row alignment changes between rows, a pipe can miss a few cycles of input. The interface note states the rate for pitches that are multiples of 64 bytes.
 
 ## Tools
