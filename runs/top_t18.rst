@@ -139,7 +139,20 @@ The top on the late change's pipe
    eco_top: corner=SS mode=func pipe_views=build/ssb_pipe_eco setup_wns_ps=6.1 setup_tns_ps=0.0 hold_wns_ps=-15.7 hold_tns_ps=-15.7
    eco_top: corner=FF mode=func pipe_views=build/ssb_pipe_eco setup_wns_ps=71.5 setup_tns_ps=0.0 hold_wns_ps=-16.2 hold_tns_ps=-16.2
 
-These are the frozen top's figures; the hold miss is ``rst_n``. Its sign-off run (``signoff run -j 5 signoff/ssb_top_eco.toml --record``) was stopped by the kernel's out-of-memory killer 10 minutes in, when it ran beside t18's sign-off with both in their grid checks (46 of 47 GB in use); it was started again at -j 4 and had not ended when this record was written. A row ``ssb_top_eco:slack`` stands in ``signoff/pending`` for the ``rst_n`` window that it inherits.
+These are the frozen top's figures; the hold miss is ``rst_n``. ``FLAT_JOBS=2 make handoff-eco`` then timed both ECO netlists flat and wrote the late change's hand-off views (69 files in the hand-off folder with the frozen ones):
+
+.. code-block:: text
+
+   mode   corner   setup flat    hold flat     tap skew
+   func   SS              3.3        -11.3    22.8/50.0
+   func   TT             28.4          1.5    23.3/50.0
+   func   FF             41.0          4.1    30.4/50.0
+   shift  SS           8159.7        -11.5   22.6/500.0
+   shift  TT           8394.4          1.8   23.6/500.0
+   shift  FF           8525.0          4.1   30.8/500.0
+   flat_timing: FAIL, 2 of 6 sessions
+
+Both misses are ``rst_n`` at SS, as in the frozen design. Its sign-off run (``signoff run -j 5 signoff/ssb_top_eco.toml --record``) was stopped by the kernel's out-of-memory killer 10 minutes in, when it ran beside t18's sign-off with both in their grid checks (46 of 47 GB in use); it was started again at -j 4 and had not ended when this record was written. A row ``ssb_top_eco:slack`` stands in ``signoff/pending`` for the ``rst_n`` window that it inherits.
 
 Open after this run
 -------------------

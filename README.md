@@ -34,7 +34,7 @@ RTL freeze is declared at commit 5a6cfb2, with the outlines below (the plan, sec
 | Mutants | 85% of 30, 70% of 20 in control | top passes; pipe 29 of 30, 13 of 20 (open) | signoff `mutants` |
 | Coverage | 90% of lines and branches | top 99.3% and 99.4%, pipe 100% and 100% | signoff `coverage` |
 | Protocol models | no error, under five minutes | 3 of 3 pass, 2 min 38 s | `make model` |
-| Late change (ECO) | taps outside the volume read zero; signed at both levels | patched RTL, model and bench pass at both levels (`make eco-bench`); on p17 the inserted cells route with 0 violations, the fix stage splits the crossbar's tap clock leaf, and `ssb_pipe_eco` is **SIGNOFF PASS** (29 checks; clock pins at most 49.1 ps of slew at TT, was 61.3 ps); the top on the ECO pipe (t18) is laid out and streamed, with setup +6.1 ps at SS and +71.5 ps at FF and hold -15.7 and -16.2 ps on `rst_n` alone (the frozen top's window); its sign-off run is not finished | `make eco-layout-pipe`, signoff `ssb_pipe_eco`, `ssb_top_eco` |
+| Late change (ECO) | taps outside the volume read zero; signed at both levels | patched RTL, model and bench pass at both levels (`make eco-bench`); on p17 the inserted cells route with 0 violations, the fix stage splits the crossbar's tap clock leaf, and `ssb_pipe_eco` is **SIGNOFF PASS** (29 checks; clock pins at most 49.1 ps of slew at TT, was 61.3 ps); the top on the ECO pipe (t18) is laid out and streamed, with setup +6.1 ps at SS and +71.5 ps at FF and hold -15.7 and -16.2 ps on `rst_n` alone (the frozen top's window); flat timing of the ECO'd design reads setup +3.3 ps at SS, tap spread 22.8/23.3/30.4 ps and hold -11.3 ps at SS on `rst_n` alone (`make handoff-eco`); its whole sign-off run is not made | `make eco-layout-pipe`, signoff `ssb_pipe_eco`, `ssb_top_eco` |
 
 ## Status
 
