@@ -260,7 +260,7 @@ The top's chains are stitched again in every top build, so their lengths change 
 Late change
 -----------
 
-After first sign-off the pipe gets one ECO, and the chip sees it only on the tap buses. Taps whose points lie outside the volume's outer faces read as zero, and ``tap_interior`` follows a new rule, both from the bounds that already come with each tile's descriptor. Ports, pins, outline, latency, ``tap_valid`` and ``in_ready`` stay as they are, and so do the top's own netlist and layout. The interface note gives the behaviour in section Late change (ECO revision). The ECO stages are in place at both levels (``make eco-layout-pipe``, ``make eco-layout-top``). On p17 the late change's pipe (``ssb_pipe_eco``, its views named ``6_fix``) is signed off with SIGNOFF PASS; its pins, outline and abstract are those of the frozen pipe, and its tap clock pins lie within 19.1 ps of their mean at SS. The top on that pipe (``make eco-layout-top``, on t18) keeps the frozen top's cells and wires; timed alone on the ECO pipe's views it reads setup +6.1 ps at SS and +71.5 ps at FF, and hold misses only on ``rst_n``, as in the frozen top. Its whole sign-off run had not ended when this note was written.
+After first sign-off the pipe gets one ECO, and the chip sees it only on the tap buses. Taps whose points lie outside the volume's outer faces read as zero, and ``tap_interior`` follows a new rule, both from the bounds that already come with each tile's descriptor. Ports, pins, outline, latency, ``tap_valid`` and ``in_ready`` stay as they are, and so do the top's own netlist and layout. The interface note gives the behaviour in section Late change (ECO revision). The ECO stages are in place at both levels (``make eco-layout-pipe``, ``make eco-layout-top``). On p17 the late change's pipe (``ssb_pipe_eco``, its views named ``6_fix``) is signed off with SIGNOFF PASS; its pins, outline and abstract are those of the frozen pipe, and its tap clock pins lie within 19.1 ps of their mean at SS. The top on that pipe (``make eco-layout-top``, on t18) keeps the frozen top's cells and wires; timed alone on the ECO pipe's views it reads setup +6.1 ps at SS and +71.5 ps at FF, and hold misses only on ``rst_n``, as in the frozen top. It has no whole sign-off run yet; a partial run passed the electrical, parasitics, clocks and IR checks and had slack open on ``rst_n`` alone.
 
 Hand-off views
 --------------

@@ -152,7 +152,7 @@ These are the frozen top's figures; the hold miss is ``rst_n``. ``FLAT_JOBS=2 ma
    shift  FF           8525.0          4.1   30.8/500.0
    flat_timing: FAIL, 2 of 6 sessions
 
-Both misses are ``rst_n`` at SS, as in the frozen design. Its sign-off run (``signoff run -j 5 signoff/ssb_top_eco.toml --record``) was stopped by the kernel's out-of-memory killer 10 minutes in, when it ran beside t18's sign-off with both in their grid checks (46 of 47 GB in use); it was started again at -j 4 and had not ended when this record was written. A row ``ssb_top_eco:slack`` stands in ``signoff/pending`` for the ``rst_n`` window that it inherits.
+Both misses are ``rst_n`` at SS, as in the frozen design. Its sign-off run (``signoff run -j 5 signoff/ssb_top_eco.toml --record``) was stopped by the kernel's out-of-memory killer 10 minutes in, when it ran beside t18's sign-off with both in their grid checks (46 of 47 GB in use); it was started again at -j 4 and was killed again, its Python process at 26 GB beside t18's at 15 GB. A partial run (``signoff run -j 10 signoff/ssb_top_eco.toml --only`` with 16 checks, ``--out build/signoff_top_eco_partial``) then ran alone beside the hand-off and reported placement, grid, power, macros, parasitics, electrical, corners, IR (VDD and VSS within 2%), exceptions, clocks, constrained and SDC as passed and slack as open on ``rst_n`` alone (the same -15.7, -16.4 and -16.2 ps as the frozen top, under row ``ssb_top_eco:slack``); it was stopped at the session's end, 70 minutes in, before frozen, routing and levels had reported, and DRC, LVS, the function and logic checks were not part of it (verdict lines in ``runs/excerpts/ssb_top_eco_partial_signoff.txt``). A row ``ssb_top_eco:slack`` stands in ``signoff/pending`` for the ``rst_n`` window that it inherits.
 
 Open after this run
 -------------------
