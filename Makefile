@@ -28,7 +28,8 @@ help:
 	@echo "make handoff      GDS, LEF, Liberty, netlists, SPEF, SDC and flat timing into build/handoff"
 	@echo "make eco-layout-pipe  the late change inserted into the final pipe database, with its views and GDS"
 	@echo "make eco-layout-top   the top on the ECO pipe, its database and timing at SS and FF (eco-gds-top)"
-	@echo "make signoff-eco  the late change at both levels, with its flat timing and pipe scan shift"
+	@echo "make signoff-eco  the late change at both levels, with its flat timing, pipe scan shift and eco-frozen-top"
+	@echo "make eco-frozen-top  the top on the ECO pipe equals the signed top's database (stand-in frozen check)"
 	@echo "make eco-bench    the late change's patches applied to a copy, function checks at both levels"
 
 # FUNCTION
@@ -78,7 +79,7 @@ signoff-eco:
 	@status=0; \
 	$(MAKE) -k -j2 signoff-pipe-eco eco-layout-top eco-gds-top || status=1; \
 	$(MAKE) signoff-top-eco || status=1; \
-	$(MAKE) -k flat-timing-eco scan-pipe-eco || status=1; \
+	$(MAKE) -k flat-timing-eco scan-pipe-eco eco-frozen-top || status=1; \
 	exit $$status
 
 signoff-pipe-eco: eco-layout-pipe

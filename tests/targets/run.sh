@@ -93,6 +93,8 @@ faults)
     # OUTLINE AND FLOORPLAN
     if plant tall_die "$top_db"; then
         expect_fail outline 'outline: FAIL' openroad_script "$logs/faults/tall_die.odb" tests/targets/outline.tcl
+        # The ECO top's stand-in frozen check against the same changed database.
+        expect_fail eco_frozen 'eco_frozen: FAIL' python3 tests/targets/eco_frozen.py "$top_db" "$logs/faults/tall_die.odb"
     else
         echo "FAIL outline: fault not planted (see $logs/faults/tall_die.plant.log)"
         failed=$((failed + 1))

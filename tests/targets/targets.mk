@@ -1,4 +1,4 @@
-.PHONY: signoff-scripts signoff-scripts-faults flat-timing flat-timing-eco flat-standin
+.PHONY: signoff-scripts signoff-scripts-faults flat-timing flat-timing-eco flat-standin eco-frozen-top
 
 # OWN SIGN-OFF SCRIPTS
 # Flat timing, IR drop over both levels, outline, floorplan and SLVT share on the final views.
@@ -26,6 +26,11 @@ flat-timing-eco:
 	    TOP_NETLIST=build/ssb_top_eco/6_final.v TOP_SPEF=build/ssb_top_eco/6_final.spef \
 	    PIPE_NETLIST=build/ssb_pipe_eco/6_fix.v PIPE_SPEF=build/ssb_pipe_eco/6_fix.spef \
 	    bash tests/flat/run.sh final
+
+# The stand-in for the frozen check of the top on the ECO pipe, which the sign-off command refuses
+# because the two databases are the same: it passes only if they are equal byte for byte.
+eco-frozen-top: eco-database-top
+	python3 tests/targets/eco_frozen.py build/ssb_top/6_final.odb build/ssb_top_eco/6_final.odb
 
 # FLAT_CLOCKS=ideal times a top that has no clock tree yet.
 flat-standin:
