@@ -260,7 +260,7 @@ The top's chains are stitched again in every top build, so their lengths change 
 Late change
 -----------
 
-After first sign-off the pipe gets one ECO, and the chip sees it only on the tap buses. Taps whose points lie outside the volume's outer faces read as zero, and ``tap_interior`` follows a new rule, both from the bounds that already come with each tile's descriptor. Ports, pins, outline, latency, ``tap_valid`` and ``in_ready`` stay as they are, and so do the top's own netlist and layout. The interface note gives the behaviour in section Late change (ECO revision). The ECO stages are in place at both levels (``make eco-layout-pipe``, ``make eco-layout-top``). On p17 the late change's pipe (``ssb_pipe_eco``, its views named ``6_fix``) is signed off with SIGNOFF PASS; its pins, outline and abstract are those of the frozen pipe, and its tap clock pins lie within 19.1 ps of their mean at SS. The top on that pipe (``make eco-layout-top``, on t18) keeps the frozen top's cells and wires; timed alone on the ECO pipe's views it reads setup +6.1 ps at SS and +71.5 ps at FF, and hold misses only on ``rst_n``, as in the frozen top. It has no whole sign-off run yet; a partial run passed the electrical, parasitics, clocks and IR checks and had slack open on ``rst_n`` alone.
+After first sign-off the pipe gets one ECO, and the chip sees it only on the tap buses. Taps whose points lie outside the volume's outer faces read as zero, and ``tap_interior`` follows a new rule, both from the bounds that already come with each tile's descriptor. Ports, pins, outline, latency, ``tap_valid`` and ``in_ready`` stay as they are, and so do the top's own netlist and layout. The interface note gives the behaviour in section Late change (ECO revision). The ECO stages are in place at both levels (``make eco-layout-pipe``, ``make eco-layout-top``). On p17 the late change's pipe (``ssb_pipe_eco``, its views named ``6_fix``) is signed off with SIGNOFF PASS; its pins, outline and abstract are those of the frozen pipe, and its tap clock pins lie within 19.1 ps of their mean at SS. The top on that pipe (``make eco-layout-top``, on t18) keeps the frozen top's cells and wires; timed alone on the ECO pipe's views it reads setup +6.1 ps at SS and +71.5 ps at FF, and hold misses only on ``rst_n``, as in the frozen top. Its whole sign-off run (``ssb_top_eco``) is SIGNOFF OPEN with 28 checks passed, its level check, DRC, LVS, routing, electrical, clocks and IR (1.856% VDD, 1.955% VSS) among them; open are slack, on ``rst_n`` alone, and the frozen check, which the sign-off command cannot run on a top that is the signed top's database byte for byte (``make eco-frozen-top`` stands in and passes).
 
 Hand-off views
 --------------
@@ -305,7 +305,7 @@ Notes on the views:
 - The Liberty of the pipe is written without the 5% OCV derate, apart from 5% on its SRAM arcs, because the top's SDC derates the whole view again.
 - Each mode's SDC sources its level's ports file by the path ``constraints/...``, so it is read from the hand-off folder. The ports files source the sign-off tool's ``/opt/signoff/sdc.tcl``, which defines ``at_mean_arrival`` and is not handed off. Without it the chip must set each port's clock reference to the mean arrival of section Clocks.
 - The flat report is handed off with its verdict, misses included. ``make handoff`` stops only when some session of it measured no slack.
-- The top's abstract blocks every layer, M8 and M9 included, over the whole outline, as the pipe's abstract does for its own layers. It was written from t13's final database by the script that ``abstract-top`` runs (3,927 pins). ``make handoff`` has not yet run on a top later than t13.
+- The top's abstract blocks every layer, M8 and M9 included, over the whole outline, as the pipe's abstract does for its own layers. It was written from t18's final database by the script that ``abstract-top`` runs (3,927 pins, 880.000 x 293.000 um). ``make handoff`` and ``make handoff-eco`` last ran on p17 and t18.
 
 Open items
 ----------
@@ -315,7 +315,7 @@ The design is not signed off. These rows stand in ``signoff/pending`` with their
 - Pipe control mutants: 13 of 20 caught, against a bar of 14 (p14 to p17). Slack, slew and drop of the pipe pass in p17.
 - Top slack (t18): setup passes in both modes at every corner; hold misses only on ``rst_n`` into its capture register, by 15.7 ps at SS, 16.4 ps at TT and 16.2 ps at FF in func (section Port budgets).
 - Timing across both levels (t18 with p17): setup passes in every session (+4.4 ps at SS), and the four pipes' tap registers lie within 23.6 ps at SS, 21.9 ps at TT and 27.7 ps at FF of their mean (bar 50 ps). Hold misses only on ``rst_n`` at SS, by 11.8 ps in func and 11.2 ps in shift.
-- The top's level check, which stays open while the pipe is not signed off.
-- The top on the late change's pipe: the same ``rst_n`` window as the frozen top.
+- The frozen top's level check, which stays open while the frozen pipe is not signed off.
+- The top on the late change's pipe: the same ``rst_n`` window as the frozen top, and its frozen check, which the sign-off command refuses because the database is the signed top's byte for byte (a ``tool:`` row; ``make eco-frozen-top`` compares the two databases instead and passes).
 
-The late change's pipe (``ssb_pipe_eco``) is signed off (SIGNOFF PASS). The top on it has no finished sign-off run. Release 1.0 is not made, because a release allows nothing open.
+The late change's pipe (``ssb_pipe_eco``) is signed off (SIGNOFF PASS). The top on it is SIGNOFF OPEN with 28 checks passed, its level check among them. Release 1.0 is not made, because a release allows nothing open.

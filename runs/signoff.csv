@@ -38,3 +38,16 @@ ssb_top,setup_slack_ns,0.006109
 ssb_top,synth_cells,33199
 ssb_top,timed_endpoints,50168
 ssb_top,wire_length_um,506732
+ssb_top_eco,bench_points_per_cycle,1
+ssb_top_eco,cell_area_um2,7496.32
+ssb_top_eco,core_area_um2,255262
+ssb_top_eco,die_area_um2,257840
+ssb_top_eco,excepted_endpoints,24
+ssb_top_eco,exceptions,6
+ssb_top_eco,hold_slack_ns,-0.018376
+ssb_top_eco,period_ns,1
+ssb_top_eco,power_mw,425.087
+ssb_top_eco,setup_slack_ns,0.006109
+ssb_top_eco,synth_cells,33199
+ssb_top_eco,timed_endpoints,50168
+ssb_top_eco,wire_length_um,506732

@@ -154,15 +154,41 @@ These are the frozen top's figures; the hold miss is ``rst_n``. ``FLAT_JOBS=2 ma
 
 Both misses are ``rst_n`` at SS, as in the frozen design. Its sign-off run (``signoff run -j 5 signoff/ssb_top_eco.toml --record``) was stopped by the kernel's out-of-memory killer 10 minutes in, when it ran beside t18's sign-off with both in their grid checks (46 of 47 GB in use); it was started again at -j 4 and was killed again, its Python process at 26 GB beside t18's at 15 GB. A partial run (``signoff run -j 10 signoff/ssb_top_eco.toml --only`` with 16 checks, ``--out build/signoff_top_eco_partial``) then ran alone beside the hand-off and reported placement, grid, power, macros, parasitics, electrical, corners, IR (VDD and VSS within 2%), exceptions, clocks, constrained and SDC as passed and slack as open on ``rst_n`` alone (the same -15.7, -16.4 and -16.2 ps as the frozen top, under row ``ssb_top_eco:slack``); it was stopped at the session's end, 70 minutes in, before frozen, routing and levels had reported, and DRC, LVS, the function and logic checks were not part of it (verdict lines in ``runs/excerpts/ssb_top_eco_partial_signoff.txt``). A row ``ssb_top_eco:slack`` stands in ``signoff/pending`` for the ``rst_n`` window that it inherits.
 
+The whole sign-off run of the top on the late change's pipe
+-----------------------------------------------------------
+
+In the next session ``signoff run -j 12 signoff/ssb_top_eco.toml --record`` ran with nothing else large on the machine (its memory in use stayed below 31 of 47 GB) and ended after 2 h 6 min:
+
+.. code-block:: text
+
+   OPEN  frozen       0 of 1 items passed, 88 s
+           error run: frozen.start is the final layout itself [open: pending row]
+   PASS  drc          3 of 3 items passed, 2631 s
+   PASS  lvs          7 of 7 items passed, 3108 s
+   OPEN  slack        30 of 36 items passed, 3473 s
+           fail hold/func/SS: -0.015666 ns (at least 0), rst_n to reset_west$_DFF_P_/D; 1 of 21785 endpoints miss
+   PASS  clocks       13 of 13 items passed, 4975 s
+   PASS  ir           2 of 2 items passed, 6478 s
+   PASS  routing      6 of 6 items passed, 7579 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF OPEN ssb_top_eco (not signed off): 28 passed; open: frozen, slack; not applicable: antenna, rebuilt, faults, record
+
+Its level check passes, since it reads the run of ``ssb_pipe_eco`` (SIGNOFF PASS). Slack is open on ``rst_n`` alone, with the frozen top's figures: hold -15.7, -16.4 and -16.2 ps in func and -18.4, -16.8 and -15.9 ps in shift at SS, TT and FF, setup +6.1 ps at SS. IR reads 1.856% on VDD and 1.955% on VSS, the worst clock pin 49.2 ps of slew at TT, the port registers within 27.9 ps of their mean at SS, and DRC, LVS, routing, electrical, parasitics, equivalence, gate-level simulation (24 of 24) and mutants pass.
+
+A first start of this run stopped its frozen check with ``error run: frozen.start is the final layout itself``, and was stopped by us after 6 minutes, before any long check. The top on the ECO pipe is the signed top's database byte for byte: the ECO pipe's abstract equals the frozen pipe's in size, pins and obstruction layers (checked by ``make eco-layout-top``, and the two LEF files are equal), so the database written with it is the same, which is what the plan's section Late change asks of the top. The check refuses a start that is the final layout, so it cannot judge this case. The row ``ssb_top_eco:frozen`` (a ``tool:`` row) was added before the run was started again, and ``make eco-frozen-top`` stands in: it compares the two databases' SHA-256 (``eco_frozen: PASS, build/ssb_top_eco/6_final.odb equals build/ssb_top/6_final.odb byte for byte (997971585 and 997971585 bytes, sha256 738a5811b014a4fe)``) and failed, as it must, on the top's database with the die made taller (``make signoff-scripts-faults``). The whole run's verdict lines are in ``runs/excerpts/ssb_top_eco_signoff.txt``, and its 13 figures were recorded in ``runs/signoff.csv``.
+
+The SS hold path was timed again in a session of our own on the sign-off database (not kept in the repository) to read the setup side of the same register, which the sign-off reports do not show since it is not the worst path. With the reference register picked by the same helper in that session (483.1 ps early, 561.2 ps late at SS, a little off sign-off's 487.8 ps), setup on ``rst_n`` read +11.7 ps at SS, +52.4 ps at TT and +76.8 ps at FF, and hold -20.3, -20.1 and -20.3 ps. At SS the window's setup and hold slacks add up to less than zero, so no delay on the data path and no shift of the capture register's clock can meet both there: the derates on the two clock paths take 143 ps (78.1 ps on the reference, 64.9 ps on the capture register) of the 141 ps left after uncertainty, setup and hold time. Only a lower clock latency closes it, as the plan says.
+
 Open after this run
 -------------------
 
 - ``rst_n`` hold at the top (rows ``ssb_top:slack``, ``flat_timing``, ``ssb_top_eco:slack``), as above.
 - The top's level check, while the pipe's own run stays open on its control mutants.
+- The frozen check of ``ssb_top_eco`` (row ``ssb_top_eco:frozen``, a ``tool:`` row), with ``make eco-frozen-top`` standing in.
 - The ECO stage still names its register-clock delay nets after their buffers; the fix stage renames them. ``flow/fix.tcl`` repeats the locking legalization of ``flow/eco.tcl`` and ``flow/eco_insert.tcl`` (the ``duplicates`` tool lists both pairs); merging them would change the inputs of built stages and was left for the next build of both levels.
 
 
 Excerpts
 --------
 
-Excerpts of these runs' logs and reports are in ``runs/excerpts``, copied with ``grep`` from the build folder and the sign-off logs: ``t18_fix_stage.txt`` and ``ssb_pipe_eco_fix_stage.txt`` (the fix stage's reports before and after, and its ``fix:`` log lines), ``t18_signoff.txt`` and ``ssb_pipe_eco_signoff.txt`` (each check's verdict line), and ``t18_flat_timing.txt`` (the flat timing table).
+Excerpts of these runs' logs and reports are in ``runs/excerpts``, copied with ``grep`` from the build folder and the sign-off logs: ``t18_fix_stage.txt`` and ``ssb_pipe_eco_fix_stage.txt`` (the fix stage's reports before and after, and its ``fix:`` log lines), ``t18_signoff.txt``, ``ssb_pipe_eco_signoff.txt``, ``ssb_top_eco_partial_signoff.txt`` and ``ssb_top_eco_signoff.txt`` (each check's verdict line), and ``t18_flat_timing.txt`` (the flat timing table).

@@ -8,7 +8,7 @@ The top of run t18: the four pipe instances along the north edge, the clock trun
 
 ## Targets and results
 
-RTL freeze is declared at commit 5a6cfb2, with the outlines below (the plan, section RTL freeze), and the RTL has one change since, `rst_n`'s capture register (commit d9379df). The pipe's sign-off figures come from run p17 (flow of commit bca8c58, `signoff run -j 4 --record`, run twice, the second time at commit 9c0774d after its two stale pending rows were removed), the last whole sign-off run of the pipe; the fix stage of commit 3e29bfe leaves p17 unchanged. The top's sign-off figures come from run t18: t17 (top on p17, flow of commit bca8c58) with the fix stage of commits 2f5f1f5 to 3e29bfe, built by `make gds-top` at commit 3e29bfe, and its whole sign-off run (`signoff run -j 10 signoff/ssb_top.toml --record`); t16's and t13's are kept beside them for comparison. The late change's figures come from `make eco-layout-pipe` on p17 with the insertion of commit d12be49 and the fix stage of commit 3e29bfe, with its sign-off run (`signoff run -j 4 signoff/ssb_pipe_eco.toml --record`), and from `make eco-layout-top eco-gds-top` on t18 with that pipe (timing of the top alone on the ECO pipe's views, flat timing, and a partial sign-off run). Sign-off figures are from `signoff run` at full size with extracted parasitics and 5% OCV. SRAM figures rest on typical-only fakeram views and are estimates.
+RTL freeze is declared at commit 5a6cfb2, with the outlines below (the plan, section RTL freeze), and the RTL has one change since, `rst_n`'s capture register (commit d9379df). The pipe's sign-off figures come from run p17 (flow of commit bca8c58, `signoff run -j 4 --record`, run twice, the second time at commit 9c0774d after its two stale pending rows were removed), the last whole sign-off run of the pipe; the fix stage of commit 3e29bfe leaves p17 unchanged. The top's sign-off figures come from run t18: t17 (top on p17, flow of commit bca8c58) with the fix stage of commits 2f5f1f5 to 3e29bfe, built by `make gds-top` at commit 3e29bfe, and its whole sign-off run (`signoff run -j 10 signoff/ssb_top.toml --record`); t16's and t13's are kept beside them for comparison. The late change's figures come from `make eco-layout-pipe` on p17 with the insertion of commit d12be49 and the fix stage of commit 3e29bfe, with its sign-off run (`signoff run -j 4 signoff/ssb_pipe_eco.toml --record`), and from `make eco-layout-top eco-gds-top` on t18 with that pipe (timing of the top alone on the ECO pipe's views, flat timing, and its whole sign-off run, `signoff run -j 12 signoff/ssb_top_eco.toml --record`, started at commit e4090f8 with the pending row that 83726b6 adds). Sign-off figures are from `signoff run` at full size with extracted parasitics and 5% OCV. SRAM figures rest on typical-only fakeram views and are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -34,11 +34,11 @@ RTL freeze is declared at commit 5a6cfb2, with the outlines below (the plan, sec
 | Mutants | 85% of 30, 70% of 20 in control | top passes; pipe 29 of 30, 13 of 20 (open) | signoff `mutants` |
 | Coverage | 90% of lines and branches | top 99.3% and 99.4%, pipe 100% and 100% | signoff `coverage` |
 | Protocol models | no error, under five minutes | 3 of 3 pass, 2 min 38 s | `make model` |
-| Late change (ECO) | taps outside the volume read zero; signed at both levels | patched RTL, model and bench pass at both levels (`make eco-bench`); on p17 the inserted cells route with 0 violations, the fix stage splits the crossbar's tap clock leaf, and `ssb_pipe_eco` is **SIGNOFF PASS** (29 checks; clock pins at most 49.1 ps of slew at TT, was 61.3 ps); the top on the ECO pipe (t18) is laid out and streamed, with setup +6.1 ps at SS and +71.5 ps at FF and hold -15.7 and -16.2 ps on `rst_n` alone (the frozen top's window); flat timing of the ECO'd design reads setup +3.3 ps at SS, tap spread 22.8/23.3/30.4 ps and hold -11.3 ps at SS on `rst_n` alone (`make handoff-eco`); its whole sign-off run is not made (killed twice by the out-of-memory killer beside t18's run); a partial run passed placement, grid, power, macros, parasitics, electrical, corners, IR, exceptions, clocks, constrained and SDC, with slack open on `rst_n` alone, and was stopped before frozen, routing and levels reported | `make eco-layout-pipe`, signoff `ssb_pipe_eco`, `ssb_top_eco` |
+| Late change (ECO) | taps outside the volume read zero; signed at both levels | patched RTL, model and bench pass at both levels (`make eco-bench`); on p17 the inserted cells route with 0 violations, the fix stage splits the crossbar's tap clock leaf, and `ssb_pipe_eco` is **SIGNOFF PASS** (29 checks; clock pins at most 49.1 ps of slew at TT, was 61.3 ps); the top on the ECO pipe (t18) is laid out and streamed, with setup +6.1 ps at SS and +71.5 ps at FF and hold -15.7 and -16.2 ps on `rst_n` alone (the frozen top's window); flat timing of the ECO'd design reads setup +3.3 ps at SS, tap spread 22.8/23.3/30.4 ps and hold -11.3 ps at SS on `rst_n` alone (`make handoff-eco`); its whole sign-off run `ssb_top_eco` is SIGNOFF OPEN with 28 checks passed (levels, DRC, LVS, routing, electrical, clocks, IR 1.856% VDD and 1.955% VSS), slack open on `rst_n` alone and the frozen check open as a `tool:` row, since the command refuses a top that is the signed top's database byte for byte; `make eco-frozen-top` stands in and passes | `make eco-layout-pipe`, signoff `ssb_pipe_eco`, `ssb_top_eco` |
 
 ## Status
 
-The design is not signed off. The last whole sign-off runs are p17 (pipe, SIGNOFF OPEN with only its control mutants open), t18 (top, SIGNOFF OPEN: 27 checks pass, electrical, clocks, parasitics, IR, DRC and LVS among them; open are hold on `rst_n` alone and the level check, which waits for the pipe) and `ssb_pipe_eco` (the late change's pipe, **SIGNOFF PASS**, 29 checks). The top on the late change's pipe has no whole sign-off run: two were killed by the out-of-memory killer, and a partial run (12 checks passed, slack open on `rst_n`) was stopped before its frozen, routing and level checks reported. `runs/signoff.csv` holds the figures of these runs. Every miss is listed in `signoff/pending` with its figure.
+The design is not signed off. The last whole sign-off runs are p17 (pipe, SIGNOFF OPEN with only its control mutants open), t18 (top, SIGNOFF OPEN: 27 checks pass, electrical, clocks, parasitics, IR, DRC and LVS among them; open are hold on `rst_n` alone and the level check, which waits for the pipe) `ssb_pipe_eco` (the late change's pipe, **SIGNOFF PASS**, 29 checks) and `ssb_top_eco` (the top on the late change's pipe, SIGNOFF OPEN: 28 checks pass, its level check among them; open are hold on `rst_n` alone and the frozen check, which the command cannot run here). `runs/signoff.csv` holds the figures of these runs. Every miss is listed in `signoff/pending` with its figure.
 
 Closed:
 
@@ -60,17 +60,19 @@ Closed:
 - The late change's layout stages: `make eco-layout-pipe` inserts `ssb_tap_mask` into the final pipe database, `make eco-layout-top` checks the ECO pipe's abstract against the frozen pipe's (size, pins, obstruction layers) and times the top on the ECO pipe's views at SS and FF, `make eco-gds-top` streams the top with the ECO pipe, and `make signoff` ends with `signoff-eco` (both ECO configurations, flat timing and the scan shift on the ECO'd pipe). On t13 with p14's ECO the top read the frozen top's figures at SS and FF with the same endpoints, and the ECO'd pipe's scan shift passed.
 - The late change's pipe on p17 is signed off: `ssb_pipe_eco` is SIGNOFF PASS with 29 checks (frozen outline, pins and placement, slack, electrical, clocks, DRC, LVS, IR, mutants), after the fix stage split its tap clock leaf (61.3 ps to at most 49.1 ps of slew at TT).
 - Top slew, clocks and parasitics (t18): no logic pin over 320 ps and no clock pin over 60 ps at TT (worst 49.2 ps), port registers within 27.9 ps of their mean, and every net extracted, in its whole sign-off run.
+- The whole sign-off run of the top on the late change's pipe (`ssb_top_eco`, run alone, 2 h 6 min): 28 checks pass, its level check among them, since the late change's pipe is signed off; open are `rst_n` and the frozen check (see Open).
 - Hand-off targets `make handoff` and `make handoff-eco`, and the integration notes (doc, Integration notes). `make handoff` ran on p17 and t18 (42 files, the flat report with its two `rst_n` misses among them).
 - Our own checks beside the command (`make signoff-scripts`, each seen to fail on a bad input with `make signoff-scripts-faults`), and the scan shift simulation on the final netlists.
 
 Open:
 
-- The `rst_n` window (rows `ssb_top:slack`, `flat_timing`, `ssb_top_eco:slack`): t18's sign-off misses hold by 15.7 ps at SS, 16.4 ps at TT and 16.2 ps at FF on `rst_n` into its capture register, and flat timing by 11.8 ps at SS. In the path report the port's reference register arrives at 487.8 ps (early) and the capture register at 545.3 ps (late) at SS, and the derates on those two clock paths take most of the 162 ps that the budgets and uncertainty leave. It needs L some 100 ps lower. Three builds lowered L for it (t15, t16, t17: from 660 ps to about 545 ps); a study of the trunk found only a wider M6 wire to lower it further (239 ps instead of 323 ps at SS on global-route parasitics), which the flow's extraction does not credit, and a non-scan capture flop has no smaller setup and hold (runs, Pipe run p17 and top run t17, and Top run t18).
+- The `rst_n` window (rows `ssb_top:slack`, `flat_timing`, `ssb_top_eco:slack`): t18's sign-off misses hold by 15.7 ps at SS, 16.4 ps at TT and 16.2 ps at FF on `rst_n` into its capture register, and flat timing by 11.8 ps at SS. In the path report the port's reference register arrives at 487.8 ps (early) and the capture register at 545.3 ps (late) at SS, and the derates on those two clock paths take most of the 162 ps that the budgets and uncertainty leave. It needs L some 100 ps lower. Three builds lowered L for it (t15, t16, t17: from 660 ps to about 545 ps); a study of the trunk found only a wider M6 wire to lower it further (239 ps instead of 323 ps at SS on global-route parasitics), which the flow's extraction does not credit, and a non-scan capture flop has no smaller setup and hold (runs, Pipe run p17 and top run t17, and Top run t18). A timing session of our own on t18's sign-off database read that register's setup at SS as +11.7 ps beside hold -20.3 ps (its reference register picked a little off sign-off's): the two add up to less than zero at SS, so no delay on the data path and no shift of the capture clock meets both there.
 - Flat timing of t18 fails 2 of 12 sessions, both on the `rst_n` window at SS (-11.8 ps in func, -11.2 ps in shift). Setup passes in every session (+4.4 ps at SS).
-- A whole sign-off run of the top on the late change's pipe (`ssb_top_eco`): two starts were killed by the out-of-memory killer beside t18's run (its Python process reached 26 GB), and a partial run was stopped at the session's end before its frozen, routing and level checks reported; it needs the machine to itself. The ECO stage still gives its register-clock delay nets the names of their buffers, which the fix stage renames, and `flow/fix.tcl` repeats the locking legalization of the ECO scripts; both wait for the next build of both levels, since changing those scripts rebuilds their stages.
+- The frozen check of the top on the late change's pipe (row `ssb_top_eco:frozen`, reason `tool:`): the command stops it with `error run: frozen.start is the final layout itself`, because the ECO pipe's abstract equals the frozen pipe's and the top's database with it is the signed one byte for byte, as the plan asks. `make eco-frozen-top` (`tests/targets/eco_frozen.py`) stands in: it compares the two databases' SHA-256, passes on them and fails on a planted change (`make signoff-scripts-faults`). The run needs the machine to itself: its Python process reached 26 GB, and two starts beside t18's run were killed by the out-of-memory killer.
+- The ECO stage still gives its register-clock delay nets the names of their buffers, which the fix stage renames, and `flow/fix.tcl` repeats the locking legalization of the ECO scripts; both wait for the next build of both levels, since changing those scripts rebuilds their stages.
 - Clock nets route on M5 to M7 without a non-default rule: with double spacing on every clock net, global route stopped with `STA-0341` in t14.
 - Pipe mutants: 13 of 20 control mutants caught (bar 14); the survivors are equivalent under the interface rules in a scratch formal run.
-- The top's level check stays open while the pipe is not signed off.
+- The frozen top's level check (`ssb_top:levels`) stays open while the frozen pipe is not signed off; the top on the late change's pipe passes its level check.
 - Release 1.0 is not made, because a release allows nothing open.
 - `make signoff` from a clean checkout has not been timed in one session. p17 took 2 h 10 min from synthesis to its views (its global route 33 min and its ECO stage 55 min, after the fanout bound), t17 2 h 47 min from its floorplan to GDS, t18's fix stage 34 min more, the pipe's whole sign-off run 30 min beside the top's build, and t18's top sign-off 95 min, so the whole takes near 6 h before the late change, more than five hours.
 - Where the row alignment changes between rows, a pipe can miss a few cycles of input. The interface note states the rate for pitches that are multiples of 64 bytes.
