@@ -55,15 +55,25 @@ floorplan-check: place-pipe
 	bash tests/floorplan/run.sh build/ssb_pipe/3_place.odb
 
 # SIGN-OFF
-# Every level from the checkout to GDS, the command at each level, then the project's own scripts,
-# and then the same for the late change. The pipe's run goes alongside the top's build (make -j2),
-# each at a fixed core count, and every part runs even when one fails. The wall time is printed
-# at the end.
+# Every level from the checkout to GDS, the command at each level, our own scripts, and the same for
+# the late change, in four phases; every part runs even when one fails, and the wall time is
+# printed at the end.
+# 1. Once the pipe is built, its run and the late change's pipe (insertion, fix stage, views and
+#    run) go one at a time alongside the top's build (make -j2, the top's stages named first), each
+#    stage at a fixed thread count. Two at a time beside the top's routing (28 GB) could run short
+#    of memory.
+# 2. The top's run beside our own scripts and the top on the ECO pipe (its database, timing, GDS).
+#    The top's level check reads the pipe's run, which phase 1 finished.
+# 3. The top on the ECO pipe alone: its run's Python process reaches 26 GB, and two starts beside
+#    the top's run were killed by the out-of-memory killer. Its level check reads the ECO pipe's run.
+# 4. Flat timing, the scan shift and the summed IR drop of the late change, and the stand-in for
+#    its frozen check.
 signoff:
 	@start=$$(date +%s); status=0; \
-	$(MAKE) -k -j2 signoff-pipe signoff-top || status=1; \
-	$(MAKE) signoff-scripts || status=1; \
-	$(MAKE) signoff-eco || status=1; \
+	$(MAKE) -k -j2 gds-top signoff-pipe signoff-pipe-eco || status=1; \
+	$(MAKE) -k -j2 signoff-top signoff-scripts eco-layout-top eco-gds-top || status=1; \
+	$(MAKE) signoff-top-eco || status=1; \
+	$(MAKE) -k flat-timing-eco scan-pipe-eco eco-frozen-top ir-sum-eco || status=1; \
 	echo "signoff: wall time $$(( ($$(date +%s) - start) / 60 )) min"; \
 	exit $$status
 
@@ -73,13 +83,13 @@ signoff-pipe: gds-pipe views-pipe
 signoff-top: gds-top
 	signoff run -j 12 signoff/ssb_top.toml
 
-# The top's level check reads the ECO pipe's run, so that run ends before the top's starts. The
-# top's ECO layout is built alongside it.
+# The late change alone, once the frozen levels are built. The top's level check reads the ECO
+# pipe's run, so that run ends before the top's starts. The top's ECO layout is built alongside it.
 signoff-eco:
 	@status=0; \
 	$(MAKE) -k -j2 signoff-pipe-eco eco-layout-top eco-gds-top || status=1; \
 	$(MAKE) signoff-top-eco || status=1; \
-	$(MAKE) -k flat-timing-eco scan-pipe-eco eco-frozen-top || status=1; \
+	$(MAKE) -k flat-timing-eco scan-pipe-eco eco-frozen-top ir-sum-eco || status=1; \
 	exit $$status
 
 signoff-pipe-eco: eco-layout-pipe

@@ -116,12 +116,12 @@ The plan was reviewed before design work by readers who had only the requirement
      - The command's own analysis called control mutant 105 not equivalent at frame 4,099. The mutants record takes that trace's inputs to be outside the interface rules, but this was not checked.
      - low
      - Replay the trace and name the interface rule that its inputs break, or turn it into a test.
-     - the pipe's ``mutants`` check and the record Pipe mutants: the replay is not done yet, and the check stays open at 13 of 20
+     - the pipe's ``mutants`` check and the record Pipe mutants: the trace was rebuilt and replayed in a scratch harness (not kept in the repository) on the command's flattened mutant file. Its inputs are legal apart from a one-cycle reset, and the difference stays on the line-lane clock gate of plane bank 4, reaching no port or macro pin in seven runs of up to 63,578 cycles, so no directed test on it is proposed. The analysis' own model was not rebuilt, and the check stays open at 13 of 20
    * - P6
      - A build from an empty folder took 4 h 1 min for p14 and t13 and the top's sign-off about 95 minutes, so a release run of ``make signoff`` from a clean checkout takes about six hours of an eight-hour working session.
      - medium
      - The pipe's sign-off runs beside the top's build, thread counts are pinned, and the release run's wall time is recorded, below five hours.
-     - the release run's record: not yet run
+     - not met. ``make signoff`` runs the pipe's and the late change's pipe runs beside the top's build and the top's run beside our own scripts (checked with ``make -n`` only); from the last runs' stage times it takes near 10 h, more than a session. The release run is not made (README, Open)
    * - E1
      - An interior tile has x_lo = 0. Its window at x = 2 has taps at x = -1 and -2, which lie inside the volume but outside the tile. Compared with x_lo as a face, they were zeroed and the new rule raised ``tap_interior``, in about 18,900 halo windows of a 32-plane tile. Read the other way, a face on the tile's edge got no zeros.
      - high

@@ -215,14 +215,24 @@ The 3% static drop of each rail is shared between the levels, because their drop
      - p17, sign-off ``ir``
    * - top
      - 2.0%
-     - 1.84%
-     - 1.93%
-     - t13, sign-off ``ir``
+     - 1.850%
+     - 1.949%
+     - t18, sign-off ``ir``
    * - both levels
      - 3.0%
-     - 2.77%
-     - 2.84%
-     - p14 (0.933% and 0.911%) and t13, ``make signoff-scripts``; not yet run on p16 or p17
+     - 2.271%
+     - 2.456%
+     - p17 and t18, ``tests/targets/ir_sum.py`` on their sign-off reports
+   * - top on the late change's pipe
+     - 2.0%
+     - 1.856%
+     - 1.955%
+     - ``ssb_top_eco``, sign-off ``ir``
+   * - both levels, late change
+     - 3.0%
+     - 2.277%
+     - 2.462%
+     - ``ssb_pipe_eco`` (0.421% and 0.507%) and ``ssb_top_eco``, ``make ir-sum-eco``
 
 The SRAM power behind these figures is the requirements' count (3.0 mW a 256x128, 1.0 mW a 64x64, 5.0 mW a 256x256), so the drops are estimates.
 

@@ -177,7 +177,7 @@ Its level check passes, since it reads the run of ``ssb_pipe_eco`` (SIGNOFF PASS
 
 A first start of this run stopped its frozen check with ``error run: frozen.start is the final layout itself``, and was stopped by us after 6 minutes, before any long check. The top on the ECO pipe is the signed top's database byte for byte: the ECO pipe's abstract equals the frozen pipe's in size, pins and obstruction layers (checked by ``make eco-layout-top``, and the two LEF files are equal), so the database written with it is the same, which is what the plan's section Late change asks of the top. The check refuses a start that is the final layout, so it cannot judge this case. The row ``ssb_top_eco:frozen`` (a ``tool:`` row) was added before the run was started again, and ``make eco-frozen-top`` stands in: it compares the two databases' SHA-256 (``eco_frozen: PASS, build/ssb_top_eco/6_final.odb equals build/ssb_top/6_final.odb byte for byte (997971585 and 997971585 bytes, sha256 738a5811b014a4fe)``) and failed, as it must, on the top's database with the die made taller (``make signoff-scripts-faults``). The whole run's verdict lines are in ``runs/excerpts/ssb_top_eco_signoff.txt``, and its 13 figures were recorded in ``runs/signoff.csv``.
 
-The SS hold path was timed again in a session of our own on the sign-off database (not kept in the repository) to read the setup side of the same register, which the sign-off reports do not show since it is not the worst path. With the reference register picked by the same helper in that session (483.1 ps early, 561.2 ps late at SS, a little off sign-off's 487.8 ps), setup on ``rst_n`` read +11.7 ps at SS, +52.4 ps at TT and +76.8 ps at FF, and hold -20.3, -20.1 and -20.3 ps. At SS the window's setup and hold slacks add up to less than zero, so no delay on the data path and no shift of the capture register's clock can meet both there: the derates on the two clock paths take 143 ps (78.1 ps on the reference, 64.9 ps on the capture register) of the 141 ps left after uncertainty, setup and hold time. Only a lower clock latency closes it, as the plan says.
+The SS hold path was timed again in a session of our own on the sign-off database (not kept in the repository) to read the setup side of the same register, which the sign-off reports do not show since it is not the worst path. With the reference register picked by the same helper in that session (483.1 ps early, 561.2 ps late at SS, a little off sign-off's 487.8 ps), setup on ``rst_n`` read +11.7 ps at SS, +52.4 ps at TT and +76.8 ps at FF, and hold -20.3, -20.1 and -20.3 ps. At SS the window's setup and hold slacks add up to less than zero, so no delay on the data path and no shift of the capture register's clock can meet both there: the derates on the two clock paths take 143 ps (78.1 ps on the reference, 64.9 ps on the capture register) of the 141 ps left after uncertainty, setup and hold time. Only a lower clock latency closes it, as the plan says. The two derates come to about 0.275 of L (0.15 on the reference's path and 0.125 on the capture register's, the late paths taking slower slews as well), so a window of +10 ps at SS, to be split between setup and hold, needs L near 450 ps at SS, some 70 ps below t18's.
 
 Open after this run
 -------------------

@@ -27,10 +27,16 @@ def drops(path, level):
     return found
 
 
-pipe_report = sys.argv[1] if len(sys.argv) > 1 else "build/signoff/ssb_pipe/report.json"
-top_report = sys.argv[2] if len(sys.argv) > 2 else "build/signoff/ssb_top/report.json"
-pipe = drops(pipe_report, "ssb_pipe")
-top = drops(top_report, "ssb_top")
+# --eco sums the late change's two runs, ssb_pipe_eco and ssb_top_eco, instead of the frozen ones.
+arguments = sys.argv[1:]
+suffix = ""
+if arguments[:1] == ["--eco"]:
+    arguments = arguments[1:]
+    suffix = "_eco"
+pipe_report = arguments[0] if len(arguments) > 0 else f"build/signoff/ssb_pipe{suffix}/report.json"
+top_report = arguments[1] if len(arguments) > 1 else f"build/signoff/ssb_top{suffix}/report.json"
+pipe = drops(pipe_report, f"ssb_pipe{suffix}")
+top = drops(top_report, f"ssb_top{suffix}")
 
 # SUM PER RAIL
 over = []

@@ -85,6 +85,8 @@ faults)
     # The pair within the limit must pass, or the failing pair would prove nothing.
     if python3 tests/targets/ir_sum.py tests/cases/ir_ssb_pipe.json tests/cases/ir_ssb_top.json > "$logs/faults/ir_sum_within.log" 2>&1; then
         expect_fail ir_sum 'FAIL, VDD over' python3 tests/targets/ir_sum.py tests/cases/ir_ssb_pipe.json tests/cases/ir_ssb_top_over.json
+        # The late change's sum must not take the frozen levels' reports.
+        expect_fail ir_sum_eco 'not ssb_pipe_eco' python3 tests/targets/ir_sum.py --eco tests/cases/ir_ssb_pipe.json tests/cases/ir_ssb_top.json
     else
         echo "FAIL ir_sum: the cases within the limit did not pass (see $logs/faults/ir_sum_within.log)"
         failed=$((failed + 1))

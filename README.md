@@ -25,7 +25,7 @@ RTL freeze is declared at commit 5a6cfb2, with the outlines below (the plan, sec
 | Channels between pipes | at most 12 um | 10 um | floorplan check |
 | Port-register skew at the tap ports | 5% of the period or 30 ps | pipe passes signoff `clocks` (p17, and the late change's pipe: 19.1 ps); the top's port registers within 27.9 ps of their mean at SS (t18); flat across the four pipes, t18: 23.6 ps at SS, 21.9 ps at TT, 27.7 ps at FF against 50 ps (t16: 29.4, 38.4, 44.9 ps) | signoff p17, t18, `make flat-timing` on t18 |
 | Slew | 320 ps at every pin; clock pins 60 ps at TT | pipe: none over at any corner, worst 272 ps (p17; p16: 26 scan-enable pins over at FF, up to 341.5 ps); top: none over at any corner, the pipes' data inputs included (which carry a 60 ps limit in the pipe's views), and clock pins at most 49.2 ps at TT (t18; t17: one logic pin at 385.9 ps at SS and four clock pins at 72.8 ps at TT) | signoff p17, t18 |
-| Static IR drop | 3% a rail over both levels (1.0% pipe, 2.0% top) | pipe 0.421% VDD, 0.507% VSS (p17; p15 1.020% VDD); top 1.850% VDD, 1.949% VSS (t18; t13 1.84%, 1.93%) | signoff p17 `ir`, t18 |
+| Static IR drop | 3% a rail over both levels (1.0% pipe, 2.0% top) | pipe 0.421% VDD, 0.507% VSS (p17; p15 1.020% VDD); top 1.850% VDD, 1.949% VSS (t18; t13 1.84%, 1.93%); summed 2.271% VDD, 2.456% VSS (p17 and t18), and 2.277%, 2.462% for the late change (`ssb_pipe_eco` and `ssb_top_eco`) | signoff p17 `ir`, t18; `tests/targets/ir_sum.py`, `make ir-sum-eco` |
 | DRC, LVS | no rule beyond a stock block's | pipe pass, pass (p17); top pass, pass (t18); the late change's pipe pass, pass | signoff |
 | Throughput | 1.0 points a cycle a pipe | 1.0000 | bench, `test=workload` and `test=deep` |
 | Bank address to last tap | at most 7 cycles | 7 line feed, 6 the rest | RTL assertions, every bench run |
@@ -74,7 +74,7 @@ Open:
 - Pipe mutants: 13 of 20 control mutants caught (bar 14); the survivors are equivalent under the interface rules in a scratch formal run.
 - The frozen top's level check (`ssb_top:levels`) stays open while the frozen pipe is not signed off; the top on the late change's pipe passes its level check.
 - Release 1.0 is not made, because a release allows nothing open.
-- `make signoff` from a clean checkout has not been timed in one session. p17 took 2 h 10 min from synthesis to its views (its global route 33 min and its ECO stage 55 min, after the fanout bound), t17 2 h 47 min from its floorplan to GDS, t18's fix stage 34 min more, the pipe's whole sign-off run 30 min beside the top's build, and t18's top sign-off 95 min, so the whole takes near 6 h before the late change, more than five hours.
+- `make signoff` from a clean checkout has not been timed in one session, and it cannot end within five hours as the flow stands. From the stage times of the last runs: the pipe 2 h 10 min from synthesis to its views (p17), the top 2 h 47 min from its floorplan to GDS (t17) and 34 min of fix stage (t18), the pipe's whole run 30 min, the late change's insertion 2 h 24 min on p17 and its fix stage under 20 min, its pipe's run 30 min, the top's run 95 min (t18) and the run of the top on the ECO pipe 2 h 6 min, which needs the machine to itself. In the order of commit fd9e204 and earlier the late change waited for the frozen top's run: near 13 h 30 min in all. `make signoff` now runs the pipe's run and the whole late change of the pipe beside the top's build, and the top's run beside our own scripts and the top's ECO database, which brings the estimate near 10 h; this order has been checked with `make -n` only. The top's build and the two top runs, about 7 h end to end, are what a five-hour target would have to shorten.
 - Where the row alignment changes between rows, a pipe can miss a few cycles of input. The interface note states the rate for pitches that are multiples of 64 bytes.
 
 ## Tools
@@ -91,7 +91,7 @@ The project needs these tools, as installed on the build machine:
 
 CI runs `.ci/run`, which checks the tools and runs `make ci`. That is signoff's lock, design, bench, coverage and mutants checks at both levels, the four-state check, the pipe through global placement with the floorplan check, its scan shift simulation and SLVT share, and `signoff run --early` on the placed pipe and the synthesized top. Its last line is `N passed, N failed`.
 
-Outside CI, `make signoff` builds both levels from the checkout to GDS, runs `signoff run` on the pipe as soon as the pipe is built, beside the top's build (`make -j2`), then on the top, and then our own scripts (`make signoff-scripts`): flat timing across both levels, the IR drop summed over both levels, the top's outline, the floorplan checks and the SLVT share on the final databases. `make signoff-scripts-faults` and `make gds-faults` feed those scripts and the GDS step bad inputs, each of which must fail. `make eco-bench` runs the function checks on the late change's patched copy, and `make handoff` writes the hand-off views into `build/handoff`. A build of both levels from an empty build folder took 4 h 1 min for p14 and t13 (`make -j2 gds-top`, detailed routing on 12 threads and the other stages on 4), and the top's whole sign-off run some 95 minutes (t13), 2 h 8 min for t16 with flat timing and CI beside it.
+Outside CI, `make signoff` builds both levels from the checkout to GDS and runs in four phases: once the pipe is built, `signoff run` on the pipe and the late change's pipe (insertion, fix stage, views and its run) one at a time beside the top's build (`make -j2`); then `signoff run` on the top beside our own scripts (`make signoff-scripts`: flat timing across both levels, the IR drop summed over both levels, the top's outline, the floorplan checks and the SLVT share on the final databases) and the top's database on the ECO pipe; then `signoff run` on the top on the ECO pipe alone; and last the late change's flat timing, its pipe's scan shift, its summed IR drop (`make ir-sum-eco`) and `make eco-frozen-top`. `make signoff-scripts-faults` and `make gds-faults` feed those scripts and the GDS step bad inputs, each of which must fail. `make eco-bench` runs the function checks on the late change's patched copy, and `make handoff` writes the hand-off views into `build/handoff`. A build of both levels from an empty build folder took 4 h 1 min for p14 and t13 (`make -j2 gds-top`, detailed routing on 12 threads and the other stages on 4), and the top's whole sign-off run some 95 minutes (t13), 2 h 8 min for t16 with flat timing and CI beside it.
 
 ## Layout of the repository
 
