@@ -179,6 +179,35 @@ A first start of this run stopped its frozen check with ``error run: frozen.star
 
 The SS hold path was timed again in a session of our own on the sign-off database (not kept in the repository) to read the setup side of the same register, which the sign-off reports do not show since it is not the worst path. With the reference register picked by the same helper in that session (483.1 ps early, 561.2 ps late at SS, a little off sign-off's 487.8 ps), setup on ``rst_n`` read +11.7 ps at SS, +52.4 ps at TT and +76.8 ps at FF, and hold -20.3, -20.1 and -20.3 ps. At SS the window's setup and hold slacks add up to less than zero, so no delay on the data path and no shift of the capture register's clock can meet both there: the derates on the two clock paths take 143 ps (78.1 ps on the reference, 64.9 ps on the capture register) of the 141 ps left after uncertainty, setup and hold time. Only a lower clock latency closes it, as the plan says. The two derates come to about 0.275 of L (0.15 on the reference's path and 0.125 on the capture register's, the late paths taking slower slews as well), so a window of +10 ps at SS, to be split between setup and hold, needs L near 450 ps at SS, some 70 ps below t18's.
 
+A second session of our own (not kept in the repository) asked what the top's own lag costs the window. The tree step delays the top's register tree by 79.4 ps in three stages (``clock_tree_delay_*``, "registers 472.7, pipes 533.2 ps" in its log) so that the top's registers meet the pipes' registers, and the divider by 193.3 ps. With the cell arcs of those three stages and of the divider's first three set to zero (``set_assigned_delay``) on t18's sign-off database and SPEF, func mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - t18 as built
+     - top's lag set to zero
+   * - mean clock arrival at the top's registers, SS
+     - 524.4 ps
+     - 445.2 ps
+   * - ``rst_n`` setup / hold, SS
+     - +11.7 / -20.3 ps
+     - +21.8 / -10.2 ps
+   * - ``rst_n`` setup / hold, FF
+     - +76.8 / -20.3 ps
+     - +82.2 / -14.9 ps
+   * - worst setup, SS
+     - +6.1 ps (``queue_desc[289]``)
+     - +8.6 ps (same)
+   * - tap output setup, SS
+     - +142.1 ps
+     - +57.7 ps
+   * - worst hold other than ``rst_n``, FF
+     - met
+     - -28.3 ps, the top's paths into the pipes' inputs (``u_pipe1/desc_z_hi[4]``), which then lie 80 ps before the pipes' registers
+
+Without the lag the window's sum at SS grows from -8.6 to +11.6 ps, as the derate ratio above predicts, and the new hold misses into the pipes are of the kind that hold buffers repair, with setup on those paths gaining the same 80 ps. The window still has to be split across corners: a buffer delay that meets hold at FF (14.9 ps) is about 1.6 times longer at SS, more than the 21.8 ps of setup there, whereas wire delay is the same at SS and FF in this kit (one set of RC rules). The next build for this window would therefore drop the top's lag (the plan's rule that the top's registers meet the pipes' registers goes), repair the top-to-pipe hold, and give ``rst_n`` some 16 ps of mostly wire delay. This was a timing study only; TT and shift mode were not run, and nothing was built.
+
 Open after this run
 -------------------
 
