@@ -206,7 +206,36 @@ A second session of our own (not kept in the repository) asked what the top's ow
      - met
      - -28.3 ps, the top's paths into the pipes' inputs (``u_pipe1/desc_z_hi[4]``), which then lie 80 ps before the pipes' registers
 
-Without the lag the window's sum at SS grows from -8.6 to +11.6 ps, as the derate ratio above predicts, and the new hold misses into the pipes are of the kind that hold buffers repair, with setup on those paths gaining the same 80 ps. The window still has to be split across corners: a buffer delay that meets hold at FF (14.9 ps) is about 1.6 times longer at SS, more than the 21.8 ps of setup there, whereas wire delay is the same at SS and FF in this kit (one set of RC rules). The next build for this window would therefore drop the top's lag (the plan's rule that the top's registers meet the pipes' registers goes), repair the top-to-pipe hold, and give ``rst_n`` some 16 ps of mostly wire delay. This was a timing study only; TT and shift mode were not run, and nothing was built.
+Without the lag the window's sum at SS grows from -8.6 to +11.6 ps, as the derate ratio above predicts, and the new hold misses into the pipes are of the kind that hold buffers repair, with setup on those paths gaining the same 80 ps. The window still has to be split across corners: a buffer delay that meets hold at FF (14.9 ps) is about 1.6 times longer at SS, more than the 21.8 ps of setup there, whereas wire delay is the same at SS and FF in this kit (one set of RC rules). The next build for this window would therefore drop the top's lag (the plan's rule that the top's registers meet the pipes' registers goes), repair the top-to-pipe hold, and give ``rst_n`` some 16 ps of mostly wire delay. This was a timing study only; TT and shift mode were not run.
+
+A trial then ran the top's tree step and global route again on t17's placement in a scratch copy (not kept in the repository), with ``flow/cts.tcl`` changed only to leave out the lag (``cts: trial, lag of 60.5 ps not added``). The tree step put the top's registers at 475.1 ps and the register clock at 492.3 ps (its divider delayed by 96.7 ps in four stages instead of 193.3 ps in eight), the four pipes' registers at about 533 ps and ``reset_west`` at 489.0 ps (t17: registers at 547.3 ps). Both global-route databases were then timed alike in sessions of our own, one corner each, clocks propagated on placement parasitics (which read the clock latency some 130 ps higher than extraction after routing):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, global route
+     - t17/t18
+     - trial without lag
+   * - mean clock arrival, SS / FF
+     - 660.1 / 471.3 ps
+     - 588.8 / 430.2 ps
+   * - ``rst_n`` setup + hold, SS
+     - +74.9 - 129.6 = -54.7 ps
+     - +82.7 - 123.5 = -40.8 ps
+   * - ``rst_n`` setup + hold, FF
+     - +114.4 - 101.2 = +13.2 ps
+     - +118.8 - 95.6 = +23.2 ps
+   * - pipe 0 to ``in_data[15]``, setup SS
+     - -45.7 ps
+     - -95.1 ps
+   * - pipe 3 to ``staged_plane_pitch[9]`` (register clock), setup SS
+     - -40.3 ps
+     - -106.8 ps
+   * - tap output setup, FF
+     - +51.3 ps
+     - +20.5 ps
+
+The window gains some 14 ps at SS and 10 ps at FF on these estimates (the study above: 20 ps at SS after routing). The cost is on paths from the pipes into the top's registers, which lose 50 to 66 ps at SS since the top's registers now sit before the pipes'; after routing, the study reads the worst of them (``in_data[15]``) at +41.3 ps without the lag. A build on this trial would have to keep those paths and the tap outputs in setup while the window is split across corners as above.
 
 Open after this run
 -------------------
