@@ -237,6 +237,29 @@ A trial then ran the top's tree step and global route again on t17's placement i
 
 The window gains some 14 ps at SS and 10 ps at FF on these estimates (the study above: 20 ps at SS after routing). The cost is on paths from the pipes into the top's registers, which lose 50 to 66 ps at SS since the top's registers now sit before the pipes'; after routing, the study reads the worst of them (``in_data[15]``) at +41.3 ps without the lag. A build on this trial would have to keep those paths and the tap outputs in setup while the window is split across corners as above.
 
+The lag was then judged in the flat view, where it matters most. Flat timing counts the port budgets from the mean over the registers of both levels, most of which sit in the pipes, and chip integration will measure the block the same way. Our flat timing script (``tests/flat/flat_timing.tcl``, func mode, flat view, in a scratch folder) was run on t18's final netlists and SPEF with the same six stages set to zero before the SDC is read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flat, func
+     - t18 (``make flat-timing``)
+     - top's lag set to zero
+   * - mean clock arrival over both levels, SS / FF
+     - 530.1 / 366.9 ps
+     - 500.0 / 349.6 ps
+   * - ``rst_n`` setup, SS
+     - +4.4 ps
+     - -38.4 ps
+   * - worst hold, SS / FF
+     - -11.8 ps (``rst_n``) / +2.9 ps
+     - +24.7 ps / -39.8 ps (``queue_desc[147]`` into ``u_pipe1/fill_z_hi[4]``)
+   * - tap register spread, SS / FF
+     - 23.6 / 27.7 ps
+     - 42.9 / 45.0 ps
+
+Without the lag the top's registers sit some 80 ps ahead of the pipes', so the two views no longer share one mean: the top alone closes the window, while the flat design misses ``rst_n`` setup by 38.4 ps and the tap spread nears its 50 ps bar. Dropping the lag would therefore move the miss from the top's sign-off into flat timing and into the integration's budget, and it is not a fix. The lag stays, and what remains for this row is a lower latency of the whole block at the same alignment: in t18 the pipes' registers sit near 533 ps at SS, of which about 205 ps are inside the pipe (174 to 236 ps in its timing view) and some 328 ps are the trunk, against the plan's 200 ps for each (section Clock latency and the west ports). That takes a build of both levels. TT and shift mode were not run in this study.
+
 Open after this run
 -------------------
 

@@ -66,7 +66,7 @@ Closed:
 
 Open:
 
-- The `rst_n` window (rows `ssb_top:slack`, `flat_timing`, `ssb_top_eco:slack`): t18's sign-off misses hold by 15.7 ps at SS, 16.4 ps at TT and 16.2 ps at FF on `rst_n` into its capture register, and flat timing by 11.8 ps at SS. In the path report the port's reference register arrives at 487.8 ps (early) and the capture register at 545.3 ps (late) at SS, and the derates on those two clock paths take most of the 162 ps that the budgets and uncertainty leave. It needs L some 70 ps lower (near 450 ps at SS, from the derate ratio in runs, Top run t18). Three builds lowered L for it (t15, t16, t17: from 660 ps to about 545 ps); a study of the trunk found only a wider M6 wire to lower it further (239 ps instead of 323 ps at SS on global-route parasitics), which the flow's extraction does not credit, and a non-scan capture flop has no smaller setup and hold (runs, Pipe run p17 and top run t17, and Top run t18). A timing session of our own on t18's sign-off database read that register's setup at SS as +11.7 ps beside hold -20.3 ps (its reference register picked a little off sign-off's): the two add up to less than zero at SS, so no delay on the data path and no shift of the capture clock meets both there. A further timing study on t18's database (runs, Top run t18) sets the tree step's 79.4 ps lag of the top's registers behind the pipes' to zero: the window's sum at SS becomes +11.6 ps (setup +21.8, hold -10.2 ps; FF +82.2 and -14.9 ps), at the cost of hold misses into the pipes' inputs at FF (-28.3 ps) that buffers repair. It names the next build for this row: no lag, top-to-pipe hold repaired, and some 16 ps of mostly wire delay on `rst_n`, since buffer delay grows 1.6 times from FF to SS. A trial of the tree step and global route without the lag (scratch copy) confirms the direction on placement estimates (window +14 ps at SS, +10 ps at FF) and shows the cost: paths from the pipes into the top's registers lose 50 to 66 ps of setup at SS. Not built further.
+- The `rst_n` window (rows `ssb_top:slack`, `flat_timing`, `ssb_top_eco:slack`): t18's sign-off misses hold by 15.7 ps at SS, 16.4 ps at TT and 16.2 ps at FF on `rst_n` into its capture register, and flat timing by 11.8 ps at SS. In the path report the port's reference register arrives at 487.8 ps (early) and the capture register at 545.3 ps (late) at SS, and the derates on those two clock paths take most of the 162 ps that the budgets and uncertainty leave. It needs L some 70 ps lower (near 450 ps at SS, from the derate ratio in runs, Top run t18). Three builds lowered L for it (t15, t16, t17: from 660 ps to about 545 ps); a study of the trunk found only a wider M6 wire to lower it further (239 ps instead of 323 ps at SS on global-route parasitics), which the flow's extraction does not credit, and a non-scan capture flop has no smaller setup and hold (runs, Pipe run p17 and top run t17, and Top run t18). A timing session of our own on t18's sign-off database read that register's setup at SS as +11.7 ps beside hold -20.3 ps (its reference register picked a little off sign-off's): the two add up to less than zero at SS, so no delay on the data path and no shift of the capture clock meets both there. A further timing study on t18's database (runs, Top run t18) set the tree step's 79.4 ps lag of the top's registers behind the pipes' to zero: the top alone then closes the window's sum at SS (+11.6 ps), but flat timing of the same change, whose budgets count from the mean over both levels, misses `rst_n` setup by 38.4 ps at SS, since the top's registers then sit some 80 ps ahead of the pipes'. The lag therefore stays, and the row needs a lower latency of the whole block at the same alignment: in t18 the pipes' registers sit near 533 ps at SS, about 205 ps inside the pipe and some 328 ps of trunk, against the plan's 200 ps for each. That takes a build of both levels, which has not been made.
 - Flat timing of t18 fails 2 of 12 sessions, both on the `rst_n` window at SS (-11.8 ps in func, -11.2 ps in shift). Setup passes in every session (+4.4 ps at SS).
 - The frozen check of the top on the late change's pipe (row `ssb_top_eco:frozen`, reason `tool:`): the command stops it with `error run: frozen.start is the final layout itself`, because the ECO pipe's abstract equals the frozen pipe's and the top's database with it is the signed one byte for byte, as the plan asks. `make eco-frozen-top` (`tests/targets/eco_frozen.py`) stands in: it compares the two databases' SHA-256, passes on them and fails on a planted change (`make signoff-scripts-faults`). The run needs the machine to itself: its Python process reached 26 GB, and two starts beside t18's run were killed by the out-of-memory killer.
 - The ECO stage still gives its register-clock delay nets the names of their buffers, which the fix stage renames, and `flow/fix.tcl` repeats the locking legalization of the ECO scripts; both wait for the next build of both levels, since changing those scripts rebuilds their stages.
