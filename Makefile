@@ -68,6 +68,9 @@ floorplan-check: place-pipe
 #    the top's run were killed by the out-of-memory killer. Its level check reads the ECO pipe's run.
 # 4. Flat timing, the scan shift and the summed IR drop of the late change, and the stand-in for
 #    its frozen check.
+# A release run passes SIGNOFF_FLAGS=--release, so that each level is judged by the release bars.
+SIGNOFF_FLAGS ?=
+
 signoff:
 	@start=$$(date +%s); status=0; \
 	$(MAKE) -k -j2 gds-top signoff-pipe signoff-pipe-eco || status=1; \
@@ -78,10 +81,10 @@ signoff:
 	exit $$status
 
 signoff-pipe: gds-pipe views-pipe
-	signoff run -j 4 signoff/ssb_pipe.toml
+	signoff run -j 4 $(SIGNOFF_FLAGS) signoff/ssb_pipe.toml
 
 signoff-top: gds-top
-	signoff run -j 12 signoff/ssb_top.toml
+	signoff run -j 12 $(SIGNOFF_FLAGS) signoff/ssb_top.toml
 
 # The late change alone, once the frozen levels are built. The top's level check reads the ECO
 # pipe's run, so that run ends before the top's starts. The top's ECO layout is built alongside it.
@@ -93,10 +96,10 @@ signoff-eco:
 	exit $$status
 
 signoff-pipe-eco: eco-layout-pipe
-	signoff run -j 4 signoff/ssb_pipe_eco.toml
+	signoff run -j 4 $(SIGNOFF_FLAGS) signoff/ssb_pipe_eco.toml
 
 signoff-top-eco: eco-layout-top eco-gds-top
-	signoff run -j 12 signoff/ssb_top_eco.toml
+	signoff run -j 12 $(SIGNOFF_FLAGS) signoff/ssb_top_eco.toml
 
 # LAYOUT PICTURES
 # The pictures in doc/images are written by this target from the final databases.
