@@ -3,12 +3,12 @@ Integration of the stencil stream buffer
 
 The stencil stream buffer is integrated as one hard block (``ssb_top``, 880.0 x 293.0 um), placed once in each of the chip's eight compute clusters. It holds four instances of the hardened pipe (``ssb_pipe``, 204.174 x 154.440 um) along its north edge, each under its own tap bus. The chip sees only the top's ports, pins and views. The pipe's views are handed off as well, for timing across both levels and for the late change. What the ports do is specified in the interface note (Interface of the stencil stream buffer), and this note covers what the chip needs to place, clock, power and time the block.
 
-Figures name the run that made them: run p14 for the pipe and run t13 for the top, both with their whole sign-off runs. The pipe was built again as p15 with a shorter clock tree, as p16 with a denser power grid and as p17 with its ECO stage's repairs fixed, whose whole sign-off run is open only on its control mutants. The top was built on p16 as t16, with a whole sign-off run, on p17 as t17, and as t18, which is t17 with a fix stage after its ECO stage (one slew buffer, one clock leaf split, 28 nets renamed), with a whole sign-off run and flat timing. SRAM figures rest on typical-only views and are estimates. The design is not signed off (section Open items).
+Figures name the run that made them. Most come from run p17 for the pipe and run t18 for the top, with their whole sign-off runs, and some from the first full pass (p14 and t13). The pipe was built again as p15 with a shorter clock tree, as p16 with a denser power grid and as p17 with its ECO stage's repairs fixed, whose whole sign-off run is open only on its control mutants. The top was built on p16 as t16, with a whole sign-off run, on p17 as t17, and as t18, which is t17 with a fix stage after its ECO stage (one slew buffer, one clock leaf split, 28 nets renamed), with a whole sign-off run and flat timing. SRAM figures rest on typical-only views and are estimates. The design is not signed off (section Open items).
 
 Clocks
 ------
 
-``clk`` is the only clock that enters the block. It arrives on the west edge (M4, at y = 138.5 um in t13) and runs at 1.0 GHz in ``func`` and at 100 MHz in ``shift``. ``clk_reg`` is ``clk`` divided by two inside the block, generated on the output of the test bypass mux. The block has no asynchronous clock.
+``clk`` is the only clock that enters the block. It arrives on the west edge (M4, at y = 138.5 um in t13 and t18) and runs at 1.0 GHz in ``func`` and at 100 MHz in ``shift``. ``clk_reg`` is ``clk`` divided by two inside the block, generated on the output of the test bypass mux. The block has no asynchronous clock.
 
 The block's port budgets count from the mean clock arrival at its registers, at each corner. The chip's clock tree must therefore reach the block's ``clk`` pin early by the insertion below, so that the registers on the chip's side of each interface are clocked at the block's mean. The pipe's insertion is absorbed inside the block, where the top's trunk reaches each pipe's clock pin early by that amount. The chip needs it only for timing across both levels.
 
@@ -16,25 +16,25 @@ The block's port budgets count from the mean clock arrival at its registers, at 
    :header-rows: 1
 
    * - Corner
-     - Top, ``clk`` registers (t13)
-     - Top, ``clk_reg`` registers (t13)
-     - Pipe, mean at its registers (p14)
-     - Pipe, timing view's clock tree path, min to max (p14)
+     - Top, ``clk`` registers (t18)
+     - Top, ``clk_reg`` registers (t18)
+     - Pipe, mean at its registers (p17)
+     - Pipe, timing view's clock tree path, min to max (p17)
    * - SS
-     - 642.4 ps
-     - 743.8 ps
-     - 282.1 ps
-     - 223.5 to 307.9 ps
+     - 524.4 ps
+     - 582.6 ps
+     - 221.7 ps
+     - 174.3 to 236.0 ps
    * - TT
-     - 498.7 ps
-     - 556.6 ps
-     - 214.4 ps
-     - 175.0 to 237.4 ps
+     - 404.7 ps
+     - 437.7 ps
+     - 172.5 ps
+     - 137.5 to 191.3 ps
    * - FF
-     - 418.4 ps
-     - 448.5 ps
-     - 177.4 ps
-     - 147.3 to 198.3 ps
+     - 338.4 ps
+     - 354.1 ps
+     - 147.5 ps
+     - 118.3 to 168.6 ps
 
 The mean arrivals are sign-off's clock arrival figures, and the view's figures are the rising edge's ``min_clock_tree_path`` and ``max_clock_tree_path`` in the pipe's Liberty at each corner.
 
@@ -157,11 +157,11 @@ Signals are routed on M1 to M7 at the top and on M1 to M6 in the pipe. M8 and M9
    * - south
      - M5
      - ``noc_*``
-     - on both sides of the two reorder-buffer macros at the middle of the edge, never under them, since the macros block M1 to M4 down to the edge. ``noc_rsp_data[255:0]`` is on the west side, ``noc_rsp_data[511:256]`` on the east side, and the other NoC pins are shared between the two. In t13 they lie at x = 371.9 to 399.7 um and 480.3 to 508.0 um.
+     - on both sides of the two reorder-buffer macros at the middle of the edge, never under them, since the macros block M1 to M4 down to the edge. ``noc_rsp_data[255:0]`` is on the west side, ``noc_rsp_data[511:256]`` on the east side, and the other NoC pins are shared between the two. In t13 and t18 they lie at x = 371.9 to 399.7 um and 480.3 to 508.0 um.
    * - west
      - M4
      - ``clk``, ``rst_n``, ``clk_reg_phase``, ``s_axi_*``, ``irq``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-     - placed by the pin placer. In t13 they lie at y = 132.8 to 151.9 um, apart from ``scan_in[3:0]`` at the north-west corner (y = 291.9 to 292.1 um).
+     - placed by the pin placer. In t13 and t18 they lie at y = 132.8 to 151.9 um, apart from ``scan_in[3:0]`` at the north-west corner (y = 291.9 to 292.1 um).
    * - east
      -
      - none
@@ -171,7 +171,7 @@ Signals are routed on M1 to M7 at the top and on M1 to M6 in the pipe. M8 and M9
      - ``VDD``, ``VSS``
      - straps of 1.6 um at a pitch of 25 um across the block
 
-The order on the south and west edges is chosen by the pin placer from the netlist, so t14 can differ from t13 there. The top's abstract in the hand-off gives every position.
+The order on the south and west edges is chosen by the pin placer from the netlist, so a new build of the top can differ there, although t18 kept t13's ranges. The top's abstract in the hand-off gives every position.
 
 .. list-table:: Pipe pins (204.174 x 154.440 um)
    :header-rows: 1
@@ -241,7 +241,7 @@ Scan
 
 The block has 12 scan chains. Chains 0 to 3 are the top's own, and chains 4+2N and 5+2N are pipe N's two chains, which run from the pipe's ``scan_in`` to its ``scan_out`` through the top's wires. The chip shifts with ``scan_en`` and ``test_mode`` both high, with ``clk`` at 100 MHz. ``test_mode`` clocks the register domain from ``clk`` and opens every clock gate. The divider register is left off the chains, because its output drives the register clock. In ``func`` both ``scan_en`` and ``test_mode`` must be low, ``scan_in`` is ignored and ``scan_out`` must not be sampled.
 
-.. list-table:: Chains of run t13 (scan shift simulation on its final netlist)
+.. list-table:: Chains of run t18 (scan shift simulation on its final netlist)
    :header-rows: 1
 
    * - Chains
@@ -265,7 +265,7 @@ The block has 12 scan chains. Chains 0 to 3 are the top's own, and chains 4+2N a
      - 2,086 each
      - no
 
-The top's chains are stitched again in every top build, so their lengths change with t14.
+The top's chains are stitched again in every top build. Run t13 had the same lengths.
 
 Late change
 -----------
@@ -328,4 +328,4 @@ The design is not signed off. These rows stand in ``signoff/pending`` with their
 - The frozen top's level check, which stays open while the frozen pipe is not signed off.
 - The top on the late change's pipe: the same ``rst_n`` window as the frozen top, and its frozen check, which the sign-off command refuses because the database is the signed top's byte for byte (a ``tool:`` row; ``make eco-frozen-top`` compares the two databases instead and passes).
 
-The late change's pipe (``ssb_pipe_eco``) is signed off (SIGNOFF PASS). The top on it is SIGNOFF OPEN with 28 checks passed, its level check among them. Release 1.0 is not made, because a release allows nothing open.
+The late change's pipe (``ssb_pipe_eco``) is signed off (SIGNOFF PASS), and it also meets the release bars, under which nothing may be open (``signoff run --release``, SIGNOFF PASS with 30 checks). The top on it is SIGNOFF OPEN with 28 checks passed, its level check among them. Under the release bars the frozen pipe fails on its control mutants, and the top's release run has not ended yet (runs, Release runs). Release 1.0 is not made.

@@ -260,7 +260,7 @@ The lag was then judged in the flat view, where it matters most. Flat timing cou
 
 Without the lag the top's registers sit some 80 ps ahead of the pipes', so the two views no longer share one mean: the top alone closes the window, while the flat design misses ``rst_n`` setup by 38.4 ps and the tap spread nears its 50 ps bar. Dropping the lag would therefore move the miss from the top's sign-off into flat timing and into the integration's budget, and it is not a fix. The lag stays, and what remains for this row is a lower latency of the whole block at the same alignment: in t18 the pipes' registers sit near 533 ps at SS, of which about 205 ps are inside the pipe (174 to 236 ps in its timing view) and some 328 ps are the trunk, against the plan's 200 ps for each (section Clock latency and the west ports). That takes a build of both levels. TT and shift mode were not run in this study.
 
-The pipe's share was looked at in a tree-step trial on p17's placement (scratch copy, not kept). The pipe's tree step puts its ungated registers at 187.5 ps and the registers of its latest clock gate at 249.6 ps on placement estimates, and then delays the register tree by 55.4 ps in three stages to meet them ("registers 239.5 ps after balance"). The latest gate is the crossbar's tap gate, an ``ICGx1`` in LVT that drives 800 tap registers through four levels. With every gate swapped to ``ICGx4`` in SLVT the latest gate's registers came to 242.8 ps and the balanced registers to 232.6 ps, 6.9 ps earlier, so the gate's own delay is a small part of the 55 ps. The gated subtrees' depth behind the gate feed sets it, and a next build of the pipe would have to shorten those before the pipe can lend the top its share of the lower latency.
+The pipe's share was looked at in a tree-step trial on p17's placement (scratch copy, not kept). The pipe's tree step puts its ungated registers at 187.5 ps and the registers of its latest clock gate at 249.6 ps on placement estimates, and then delays the register tree by 55.4 ps in three stages to meet them ("registers 239.5 ps after balance"). The latest gate is the crossbar's tap gate, an ``ICGx1`` in LVT that drives 800 tap registers through four levels. With every gate swapped to ``ICGx4`` in SLVT the latest gate's registers came to 242.8 ps and the balanced registers to 232.6 ps, 6.9 ps earlier, so the gate's own delay is a small part of the 55 ps. Some 3,600 of the pipe's 4,000 registers sit behind its 24 gates (429 on the ungated tree), and the gates' registers came to 191 to 243 ps with one root buffer feeding all 24 gates across the pipe. Feeding them from six buffers (``gate_feed {6}``, with the stronger gates) narrowed that to 188 to 230 ps apart from the tap gate at 251.0 ps, and the balanced registers came to 244.7 ps; three feed buffers made it worse (208 to 266 ps, balanced at 256.8 ps). So the depth of the gated subtrees, three buffer levels behind each gate, holds the pipe near 230 ps on placement estimates. A lower pipe latency would need shallower gated subtrees (larger leaf clusters, or gates cloned beside their registers), which was not tried, and a gain of some 35 ps there would lend the top only about 10 ps of window.
 
 Open after this run
 -------------------
