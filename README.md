@@ -73,7 +73,7 @@ Open:
 - Clock nets route on M5 to M7 without a non-default rule: with double spacing on every clock net, global route stopped with `STA-0341` in t14.
 - Pipe mutants: 13 of 20 control mutants caught (bar 14); the survivors are equivalent under the interface rules in a scratch formal run.
 - The frozen top's level check (`ssb_top:levels`) stays open while the frozen pipe is not signed off; the top on the late change's pipe passes its level check.
-- Release 1.0 is not made, because a release allows nothing open.
+- Release 1.0 is not made. With the release bars, under which nothing may be open, `signoff run --release` passes the late change's pipe (`ssb_pipe_eco`, SIGNOFF PASS, 30 checks) and fails the frozen pipe on its control mutants; the top's release run on t18 was killed by the out-of-memory killer after 24 checks had passed and slack had failed on `rst_n` alone (runs, Release runs). `make signoff SIGNOFF_FLAGS=--release` from a clean checkout at commit c8bc237 rebuilt the pipe, the late change's pipe and the top through detailed route byte for byte as p17, t18 and the late change (netlists, DEF, GDS, views; SPEF but for its date line), and passed the late change's pipe again; it was stopped at the end of this session after 5 h 21 min, with its first phase done. It cannot end within one eight-hour session, so it resumes in the same folder, and the top's two release runs and the wall time come from its second part.
 - `make signoff` from a clean checkout has not been timed in one session, and it cannot end within five hours as the flow stands. From the stage times of the last runs: the pipe 2 h 10 min from synthesis to its views (p17), the top 2 h 47 min from its floorplan to GDS (t17) and 34 min of fix stage (t18), the pipe's whole run 30 min, the late change's insertion 2 h 24 min on p17 and its fix stage under 20 min, its pipe's run 30 min, the top's run 95 min (t18) and the run of the top on the ECO pipe 2 h 6 min, which needs the machine to itself. In the order of commit fd9e204 and earlier the late change waited for the frozen top's run: near 13 h 30 min in all. `make signoff` now runs the pipe's run and the whole late change of the pipe beside the top's build, and the top's run beside our own scripts and the top's ECO database, which brings the estimate near 10 h; this order has been checked with `make -n` only. The top's build and the two top runs, about 7 h end to end, are what a five-hour target would have to shorten.
 - Where the row alignment changes between rows, a pipe can miss a few cycles of input. The interface note states the rate for pitches that are multiples of 64 bytes.
 
