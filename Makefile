@@ -63,20 +63,21 @@ floorplan-check: place-pipe
 #    stage at a fixed thread count. Two at a time beside the top's routing (28 GB) could run short
 #    of memory.
 # 2. The top's run beside our own scripts and the top on the ECO pipe (its database, timing, GDS).
-#    The top's level check reads the pipe's run, which phase 1 finished.
+#    The top's level check reads the pipe's run, which phase 1 finished. The summed IR drop reads
+#    the top's run, which empties its folder at its start, so it waits for phase 4.
 # 3. The top on the ECO pipe alone: its run's Python process reaches 26 GB, and two starts beside
 #    the top's run were killed by the out-of-memory killer. Its level check reads the ECO pipe's run.
-# 4. Flat timing, the scan shift and the summed IR drop of the late change, and the stand-in for
-#    its frozen check.
+# 4. The summed IR drop of the frozen design; flat timing, the scan shift and the summed IR drop
+#    of the late change, and the stand-in for its frozen check.
 # A release run passes SIGNOFF_FLAGS=--release, so that each level is judged by the release bars.
 SIGNOFF_FLAGS ?=
 
 signoff:
 	@start=$$(date +%s); status=0; \
 	$(MAKE) -k -j2 gds-top signoff-pipe signoff-pipe-eco || status=1; \
-	$(MAKE) -k -j2 signoff-top signoff-scripts eco-layout-top eco-gds-top || status=1; \
+	IR_SUM=later $(MAKE) -k -j2 signoff-top signoff-scripts eco-layout-top eco-gds-top || status=1; \
 	$(MAKE) signoff-top-eco || status=1; \
-	$(MAKE) -k flat-timing-eco scan-pipe-eco eco-frozen-top ir-sum-eco || status=1; \
+	$(MAKE) -k ir-sum flat-timing-eco scan-pipe-eco eco-frozen-top ir-sum-eco || status=1; \
 	echo "signoff: wall time $$(( ($$(date +%s) - start) / 60 )) min"; \
 	exit $$status
 

@@ -53,7 +53,13 @@ plant() {
 case $action in
 all)
     judge flat_timing bash tests/flat/run.sh "$flat_source"
-    judge ir_sum python3 tests/targets/ir_sum.py
+    # The summed IR drop reads the top's sign-off report. make signoff runs the top's sign-off
+    # beside these scripts and the sum after it (make ir-sum), so it sets IR_SUM=later here.
+    if [[ ${IR_SUM:-now} == later ]]; then
+        echo "SKIP ir_sum           run after the top's sign-off run by make ir-sum"
+    else
+        judge ir_sum python3 tests/targets/ir_sum.py
+    fi
     judge outline openroad_script "$top_db" tests/targets/outline.tcl
     judge floorplan_pipe openroad_script "$pipe_db" tests/floorplan/check.tcl
     judge floorplan_top openroad_script "$top_db" tests/floorplan/check.tcl

@@ -1,4 +1,4 @@
-.PHONY: signoff-scripts signoff-scripts-faults flat-timing flat-timing-eco flat-standin eco-frozen-top ir-sum-eco
+.PHONY: signoff-scripts signoff-scripts-faults flat-timing flat-timing-eco flat-standin eco-frozen-top ir-sum ir-sum-eco
 
 # OWN SIGN-OFF SCRIPTS
 # Flat timing, IR drop over both levels, outline, floorplan and SLVT share on the final views.
@@ -31,6 +31,10 @@ flat-timing-eco:
 # because the two databases are the same: it passes only if they are equal byte for byte.
 eco-frozen-top: eco-database-top
 	python3 tests/targets/eco_frozen.py build/ssb_top/6_final.odb build/ssb_top_eco/6_final.odb
+
+# The IR drop of both levels summed, from their sign-off runs' reports.
+ir-sum:
+	python3 tests/targets/ir_sum.py
 
 # The IR drop of the late change's two levels summed, from their sign-off runs' reports.
 ir-sum-eco:
