@@ -328,4 +328,4 @@ The design is not signed off. These rows stand in ``signoff/pending`` with their
 - The frozen top's level check, which stays open while the frozen pipe is not signed off.
 - The top on the late change's pipe: the same ``rst_n`` window as the frozen top, and its frozen check, which the sign-off command refuses because the database is the signed top's byte for byte (a ``tool:`` row; ``make eco-frozen-top`` compares the two databases instead and passes).
 
-The late change's pipe (``ssb_pipe_eco``) is signed off (SIGNOFF PASS), and it also meets the release bars, under which nothing may be open (``signoff run --release``, SIGNOFF PASS with 30 checks). The top on it is SIGNOFF OPEN with 28 checks passed, its level check among them. Under the release bars the frozen pipe fails on its control mutants, and the top's release run has not ended yet (runs, Release runs). Release 1.0 is not made.
+The late change's pipe (``ssb_pipe_eco``) is signed off (SIGNOFF PASS), and it also meets the release bars, under which nothing may be open (``signoff run --release``, SIGNOFF PASS with 30 checks). The top on it is SIGNOFF OPEN with 28 checks passed, its level check among them. Release 1.0 goes out with these items open and is not signed off. Its databases come from ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout at commit c8bc237, which rebuilt p17, t18 and the late change byte for byte; under the release bars it reads SIGNOFF FAIL for the frozen pipe (control mutants), the frozen top (``rst_n`` hold, level check) and the top on the late change's pipe (``rst_n`` hold, frozen check), and SIGNOFF PASS for the late change's pipe (runs, Release runs).

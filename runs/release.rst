@@ -34,12 +34,12 @@ The release runs read the databases of p17 (pipe), t18 (top) and the late change
    * - ``ssb_top_eco`` (t18 on the late change's pipe)
      -
      -
-     - not run on these builds
-     - see below
+     - not run on these builds; SIGNOFF FAIL in the clean run below
+     - ``slack`` on ``rst_n`` and ``frozen`` (the ``tool:`` row), see below
 
 The late change's pipe is the one level that meets the release bars. Its run passes the same checks as its whole run of record and, in addition, the record check (its figures lie within 2% of ``runs/signoff.csv``), which a run without ``--record`` compares and a recording run does not. The frozen pipe fails only on the mutant row that the whole run listed as open, since the survivors are equivalent under the interface rules and no legal test reaches them (runs, Pipe mutants). The checks and verdicts are in ``runs/excerpts/release_ssb_pipe.txt``, ``release_ssb_pipe_eco.txt`` and ``release_ssb_top.txt`` (build paths shortened to ``build/``).
 
-The top's run did not end. After 72 minutes its Python process (18 GB) was killed by the out-of-memory killer while the clean run below routed the pipe again beside it, with that run's ECO stage at 15.5 GB and a timing session of the top's run at 13.7 GB. By then 24 checks had passed (among them DRC, LVS, equivalence, gate-level simulation, mutants, electrical, clocks and parasitics), and ``slack`` had failed on the ``rst_n`` window alone, as in t18's whole run. Routing, IR, levels, goals, faults and record were not reached. The top on the late change's pipe needs the machine to itself as well (26 GB). Both release runs of the top therefore come from the second and third phases of the clean run below, which builds the same databases again (see below).
+The top's run did not end. After 72 minutes its Python process (18 GB) was killed by the out-of-memory killer while the clean run below routed the pipe again beside it, with that run's ECO stage at 15.5 GB and a timing session of the top's run at 13.7 GB. By then 24 checks had passed (among them DRC, LVS, equivalence, gate-level simulation, mutants, electrical, clocks and parasitics), and ``slack`` had failed on the ``rst_n`` window alone, as in t18's whole run. Routing, IR, levels, goals, faults and record were not reached. The top on the late change's pipe needs the machine to itself as well (26 GB). Both release runs of the top therefore come from the second and third phases of the clean run below, which builds the same databases again; there the top's run, alone but for our scripts, completed.
 
 ``make signoff`` from a clean checkout
 --------------------------------------
@@ -77,4 +77,62 @@ The databases after global route differ from the cached ones in a few thousand b
 
 Phase 1 ran the late change's fix stage (18 GB) beside the top's detailed route (up to 28 GB), and at the low point 6 GB of the machine's 47 GB were free. It passed, with little to spare.
 
-The run was stopped at 10:18 UTC, 5 h 21 min after its start, with phase 1 complete and phase 2 begun: our own scripts had run once with 5 of 7 passing (flat timing fails 2 of 12 sessions on the ``rst_n`` window as in t18, and the summed IR drop failed because the top's release run had not yet written its report), and the top on the late change's pipe was rebuilt and timed (setup +6.1 ps at SS, hold -15.7 ps on ``rst_n``, as recorded for t18). The run is resumed by the same command in the same folder, which keeps every finished stage, and its wall time is then the sum of both parts. The top's release run, the top on the late change's pipe, flat timing, the scan shift and the summed IR drop, and the run's wall time, follow in its second part.
+The first part was stopped at 10:18 UTC, 5 h 21 min after its start, with phase 1 complete and phase 2 begun: our own scripts had run once with 5 of 7 passing (flat timing fails 2 of 12 sessions on the ``rst_n`` window as in t18, and the summed IR drop failed because the top's release run had not yet written its report), and the top on the late change's pipe was rebuilt and timed (setup +6.1 ps at SS, hold -15.7 ps on ``rst_n``, as recorded for t18).
+
+Second part
+~~~~~~~~~~~
+
+The same command was started again in the same folder at 11:17 UTC on 2026-12-28 and ended at 15:17 UTC (``signoff: wall time 240 min``). Every build stage was kept, since no input had changed. Sign-off runs are not stamped, so phase 1 ran the two pipe release runs again; this time the locked limits lay beside the clone and the pipe's lock check applied.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase, part 2
+     - Time (UTC)
+     - Result
+   * - 1: ``ssb_pipe`` and ``ssb_pipe_eco`` release runs, ``-j 4`` each, side by side
+     - 11:17 to 11:45 (26 and 28 min)
+     - ``SIGNOFF FAIL ssb_pipe (not signed off): 28 passed; failed: mutants``, lock passing; ``SIGNOFF PASS ssb_pipe_eco: 30 passed``
+   * - 2: ``ssb_top`` release run, ``-j 12``, beside our own scripts and the top on the late change's pipe
+     - 11:45 to 13:36 (1 h 51 min)
+     - ``SIGNOFF FAIL ssb_top (not signed off): 28 passed; failed: slack, levels`` (``runs/excerpts/release_clean_ssb_top.txt``). Slack: hold on ``rst_n`` alone, -15.7, -16.4 and -16.2 ps in func and -18.4, -16.8 and -15.9 ps in shift at SS, TT and FF. Levels: the pipe's report says FAIL. Routing, IR (1.850% VDD, 1.949% VSS), goals and record (15 of 15 within 2% of ``runs/signoff.csv``) pass. Our scripts: 5 of 7, flat timing failing 2 of 12 sessions on ``rst_n`` (-11.8 ps in func and -11.2 ps in shift at SS) and the summed IR drop failing again for want of the top's report (below)
+   * - 3: ``ssb_top_eco`` release run, ``-j 12``, alone
+     - 13:36 to 15:12 (1 h 36 min)
+     - ``SIGNOFF FAIL ssb_top_eco (not signed off): 29 passed; failed: frozen, slack`` (``runs/excerpts/release_clean_ssb_top_eco.txt``). Its level check passes; the frozen check stops with the ``tool:`` row's error, which the release bars do not excuse, and slack fails on ``rst_n`` alone as for the frozen top
+   * - 4: the late change's flat timing, its pipe's scan shift, ``make eco-frozen-top``, its summed IR drop
+     - 15:12 to 15:17
+     - flat timing 4 of 6 sessions, ``rst_n`` hold -11.3 ps in func and -11.5 ps in shift at SS, setup +3.3 ps at SS, tap spread 22.8/23.3/30.4 ps; scan shift PASS (chains of 2,087 and 2,116 flops); the two top databases equal byte for byte; IR 2.277% VDD and 2.462% VSS summed, PASS
+
+Every figure equals the one recorded for p17, t18 and the late change on them. The summed IR drop of the frozen design failed in phase 2 only because it read the top's sign-off report while the top's release run, which empties its folder when it starts, was running beside it. Run by hand in the clean checkout after the run (``python3 tests/targets/ir_sum.py``), it passes with 2.271% VDD and 2.456% VSS. Commit b15485a moves it to phase 4 (``make ir-sum``) so that it reads a finished report. The same clean checkout also left a file with an unreadable name in its root: the incremental global routes of ``flow/eco.tcl``, ``flow/fix.tcl`` and ``flow/route.tcl`` start without a congestion report file, and OpenROAD then writes one under a name of random bytes in the working folder. ``flow/eco_insert.tcl`` already names one; the others wait for the next build of both levels, since those scripts are inputs of built stages.
+
+Wall time
+~~~~~~~~~
+
+The run took 5 h 21 min and 4 h 0 min, 9 h 21 min in all, 8 h 53 min without the 28 min of pipe runs that the second part repeated. That is above the five hours that the target allows, and more than one session here. The longest chain is the pipe's build (1 h 25 min), the top's build after it (3 h 27 min, of which the ECO stage 69 min, detailed route 48 min and the fix stage 32 min), the top's release run (1 h 51 min) and the top on the late change's pipe (1 h 36 min), which cannot run beside each other in this machine's 47 GB. Faster sign-off of the top is not ours to change, so a five-hour run needs a shorter top build.
+
+Verdicts of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Release verdict (clean run)
+     - What fails
+   * - ``ssb_pipe``
+     - SIGNOFF FAIL, 28 passed
+     - ``mutants``, control 13 of 20 (row ``ssb_pipe:mutants:control``)
+   * - ``ssb_pipe_eco``
+     - **SIGNOFF PASS**, 30 passed
+     - nothing
+   * - ``ssb_top``
+     - SIGNOFF FAIL, 28 passed
+     - ``slack`` (``rst_n`` hold, row ``ssb_top:slack``), ``levels`` (row ``ssb_top:levels``)
+   * - ``ssb_top_eco``
+     - SIGNOFF FAIL, 29 passed
+     - ``slack`` (``rst_n`` hold, row ``ssb_top_eco:slack``), ``frozen`` (``tool:`` row ``ssb_top_eco:frozen``; ``make eco-frozen-top`` stands in and passes)
+   * - our own scripts
+     - 5 of 7 in phase 2 and 3 of 4 in phase 4
+     - flat timing on ``rst_n`` at SS (row ``flat_timing``) in both views; the IR sum of phase 2 for the ordering fault above
+
+The release is therefore not signed off. Without the release bars, the same misses are the rows of ``signoff/pending``, and the whole runs of record read SIGNOFF OPEN for ``ssb_pipe``, ``ssb_top`` and ``ssb_top_eco`` and SIGNOFF PASS for ``ssb_pipe_eco``.

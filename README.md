@@ -8,7 +8,7 @@ The top of run t18: the four pipe instances along the north edge, the clock trun
 
 ## Targets and results
 
-RTL freeze is declared at commit 5a6cfb2, with the outlines below (the plan, section RTL freeze), and the RTL has one change since, `rst_n`'s capture register (commit d9379df). The pipe's sign-off figures come from run p17 (flow of commit bca8c58, `signoff run -j 4 --record`, run twice, the second time at commit 9c0774d after its two stale pending rows were removed), the last whole sign-off run of the pipe; the fix stage of commit 3e29bfe leaves p17 unchanged. The top's sign-off figures come from run t18: t17 (top on p17, flow of commit bca8c58) with the fix stage of commits 2f5f1f5 to 3e29bfe, built by `make gds-top` at commit 3e29bfe, and its whole sign-off run (`signoff run -j 10 signoff/ssb_top.toml --record`); t16's and t13's are kept beside them for comparison. The late change's figures come from `make eco-layout-pipe` on p17 with the insertion of commit d12be49 and the fix stage of commit 3e29bfe, with its sign-off run (`signoff run -j 4 signoff/ssb_pipe_eco.toml --record`), and from `make eco-layout-top eco-gds-top` on t18 with that pipe (timing of the top alone on the ECO pipe's views, flat timing, and its whole sign-off run, `signoff run -j 12 signoff/ssb_top_eco.toml --record`, started at commit e4090f8 with the pending row that 83726b6 adds). Sign-off figures are from `signoff run` at full size with extracted parasitics and 5% OCV. SRAM figures rest on typical-only fakeram views and are estimates.
+RTL freeze is declared at commit 5a6cfb2, with the outlines below (the plan, section RTL freeze), and the RTL has one change since, `rst_n`'s capture register (commit d9379df). The pipe's sign-off figures come from run p17 (flow of commit bca8c58, `signoff run -j 4 --record`, run twice, the second time at commit 9c0774d after its two stale pending rows were removed), the last whole sign-off run of the pipe; the fix stage of commit 3e29bfe leaves p17 unchanged. The top's sign-off figures come from run t18: t17 (top on p17, flow of commit bca8c58) with the fix stage of commits 2f5f1f5 to 3e29bfe, built by `make gds-top` at commit 3e29bfe, and its whole sign-off run (`signoff run -j 10 signoff/ssb_top.toml --record`); t16's and t13's are kept beside them for comparison. The late change's figures come from `make eco-layout-pipe` on p17 with the insertion of commit d12be49 and the fix stage of commit 3e29bfe, with its sign-off run (`signoff run -j 4 signoff/ssb_pipe_eco.toml --record`), and from `make eco-layout-top eco-gds-top` on t18 with that pipe (timing of the top alone on the ECO pipe's views, flat timing, and its whole sign-off run, `signoff run -j 12 signoff/ssb_top_eco.toml --record`, started at commit e4090f8 with the pending row that 83726b6 adds). Sign-off figures are from `signoff run` at full size with extracted parasitics and 5% OCV. SRAM figures rest on typical-only fakeram views and are estimates. The release run of `make signoff` from a clean checkout at commit c8bc237 rebuilt p17, t18 and the late change byte for byte (netlists, DEF, GDS, views; SPEF but for its date line) and its runs read the same figures, so the table is also release 1.0's (runs, Release runs).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -40,6 +40,8 @@ RTL freeze is declared at commit 5a6cfb2, with the outlines below (the plan, sec
 
 The design is not signed off. The last whole sign-off runs are p17 (pipe, SIGNOFF OPEN with only its control mutants open), t18 (top, SIGNOFF OPEN: 27 checks pass, electrical, clocks, parasitics, IR, DRC and LVS among them; open are hold on `rst_n` alone and the level check, which waits for the pipe), `ssb_pipe_eco` (the late change's pipe, **SIGNOFF PASS**, 29 checks) and `ssb_top_eco` (the top on the late change's pipe, SIGNOFF OPEN: 28 checks pass, its level check among them; open are hold on `rst_n` alone and the frozen check, which the command cannot run here). `runs/signoff.csv` holds the figures of these runs. Every miss is listed in `signoff/pending` with its figure.
 
+Release 1.0 goes out with these misses and is not signed off. Its databases are those of `make signoff SIGNOFF_FLAGS=--release` from a clean checkout with an empty build folder at commit c8bc237 (runs, Release runs), which rebuilt p17, t18 and the late change byte for byte in their netlists, DEF, GDS and views and read the same figures. Under the release bars, where a pending row excuses nothing, its verdicts are: `ssb_pipe` SIGNOFF FAIL (28 passed; mutants), `ssb_pipe_eco` **SIGNOFF PASS** (30 passed), `ssb_top` SIGNOFF FAIL (28 passed; slack on `rst_n`, levels), `ssb_top_eco` SIGNOFF FAIL (29 passed; slack on `rst_n`, and the frozen check of the `tool:` row). It took 9 h 21 min in two parts. The commits after c8bc237 change records, documents and the order of `make signoff`'s IR sum, and no input of a built stage.
+
 Closed:
 
 - The specification (Plan of the stencil stream buffer, Interface of the stencil stream buffer), the review table with the findings of the first full pass (P1 to P6), of the revised plan (E1 to E5) and of the late change (L1 to L3), and the Murphi models of the NoC read protocol (`make model`).
@@ -61,6 +63,7 @@ Closed:
 - The late change's pipe on p17 is signed off: `ssb_pipe_eco` is SIGNOFF PASS with 29 checks (frozen outline, pins and placement, slack, electrical, clocks, DRC, LVS, IR, mutants), after the fix stage split its tap clock leaf (61.3 ps to at most 49.1 ps of slew at TT).
 - Top slew, clocks and parasitics (t18): no logic pin over 320 ps and no clock pin over 60 ps at TT (worst 49.2 ps), port registers within 27.9 ps of their mean, and every net extracted, in its whole sign-off run.
 - The whole sign-off run of the top on the late change's pipe (`ssb_top_eco`, run alone, 2 h 6 min): 28 checks pass, its level check among them, since the late change's pipe is signed off; open are `rst_n` and the frozen check (see Open).
+- Release runs (runs, Release runs): `signoff run --release` on each configuration, and `make signoff SIGNOFF_FLAGS=--release` from a clean checkout with an empty build folder to its end, with each level's verdict and the wall time.
 - Hand-off targets `make handoff` and `make handoff-eco`, and the integration notes (doc, Integration notes). `make handoff` ran on p17 and t18 (42 files, the flat report with its two `rst_n` misses among them).
 - Our own checks beside the command (`make signoff-scripts`, each seen to fail on a bad input with `make signoff-scripts-faults`), and the scan shift simulation on the final netlists.
 
@@ -73,8 +76,9 @@ Open:
 - Clock nets route on M5 to M7 without a non-default rule: with double spacing on every clock net, global route stopped with `STA-0341` in t14.
 - Pipe mutants: 13 of 20 control mutants caught (bar 14); the survivors are equivalent under the interface rules in a scratch formal run.
 - The frozen top's level check (`ssb_top:levels`) stays open while the frozen pipe is not signed off; the top on the late change's pipe passes its level check.
-- Release 1.0 is not made. With the release bars, under which nothing may be open, `signoff run --release` passes the late change's pipe (`ssb_pipe_eco`, SIGNOFF PASS, 30 checks) and fails the frozen pipe on its control mutants; the top's release run on t18 was killed by the out-of-memory killer after 24 checks had passed and slack had failed on `rst_n` alone (runs, Release runs). `make signoff SIGNOFF_FLAGS=--release` from a clean checkout at commit c8bc237 rebuilt the pipe, the late change's pipe and the top through detailed route byte for byte as p17, t18 and the late change (netlists, DEF, GDS, views; SPEF but for its date line), and passed the late change's pipe again; it was stopped at the end of this session after 5 h 21 min, with its first phase done. It cannot end within one eight-hour session, so it resumes in the same folder, and the top's two release runs and the wall time come from its second part.
-- `make signoff` from a clean checkout has not been timed in one session, and it cannot end within five hours as the flow stands. From the stage times of the last runs: the pipe 2 h 10 min from synthesis to its views (p17), the top 2 h 47 min from its floorplan to GDS (t17) and 34 min of fix stage (t18), the pipe's whole run 30 min, the late change's insertion 2 h 24 min on p17 and its fix stage under 20 min, its pipe's run 30 min, the top's run 95 min (t18) and the run of the top on the ECO pipe 2 h 6 min, which needs the machine to itself. In the order of commit fd9e204 and earlier the late change waited for the frozen top's run: near 13 h 30 min in all. `make signoff` now runs the pipe's run and the whole late change of the pipe beside the top's build, and the top's run beside our own scripts and the top's ECO database, which brings the estimate near 10 h; this order has been checked with `make -n` only. The top's build and the two top runs, about 7 h end to end, are what a five-hour target would have to shorten.
+- Release 1.0 is not signed off (see Status): with the release bars the frozen pipe fails on its control mutants, both tops on `rst_n` hold, the frozen top on its level check and the top on the late change's pipe on the frozen check that the command cannot run here. Our own scripts in that run failed flat timing on `rst_n` in both views and, in phase 2, the summed IR drop, which read the top's report while the top's run had emptied it; run after the top's run it passes (2.271% VDD, 2.456% VSS), and `make signoff` now runs it in phase 4.
+- `make signoff` takes longer than the five hours that the target allows: the clean run at c8bc237 took 5 h 21 min and 4 h 0 min (9 h 21 min, 8 h 53 min without the pipe runs that its second part repeated). Its longest chain is the pipe's build (1 h 25 min), the top's build after it (3 h 27 min: ECO stage 69 min, detailed route 48 min, fix stage 32 min), the top's release run (1 h 51 min on 12 threads) and the run of the top on the late change's pipe (1 h 36 min alone). The two top runs cannot share this machine's 47 GB (two starts side by side were killed by the out-of-memory killer), so a five-hour run needs a shorter top build; none was tried.
+- The incremental global routes of `flow/eco.tcl`, `flow/fix.tcl` and `flow/route.tcl` start without a congestion report file, so OpenROAD writes its report under a name of random bytes in the checkout's root (seen in the clean run). `flow/eco_insert.tcl` names its file; the others wait for the next build of both levels, since they are inputs of built stages.
 - Where the row alignment changes between rows, a pipe can miss a few cycles of input. The interface note states the rate for pitches that are multiples of 64 bytes.
 
 ## Tools
@@ -91,7 +95,7 @@ The project needs these tools, as installed on the build machine:
 
 CI runs `.ci/run`, which checks the tools and runs `make ci`. That is signoff's lock, design, bench, coverage and mutants checks at both levels, the four-state check, the pipe through global placement with the floorplan check, its scan shift simulation and SLVT share, and `signoff run --early` on the placed pipe and the synthesized top. Its last line is `N passed, N failed`.
 
-Outside CI, `make signoff` builds both levels from the checkout to GDS and runs in four phases: once the pipe is built, `signoff run` on the pipe and the late change's pipe (insertion, fix stage, views and its run) one at a time beside the top's build (`make -j2`); then `signoff run` on the top beside our own scripts (`make signoff-scripts`: flat timing across both levels, the IR drop summed over both levels, the top's outline, the floorplan checks and the SLVT share on the final databases) and the top's database on the ECO pipe; then `signoff run` on the top on the ECO pipe alone; and last the late change's flat timing, its pipe's scan shift, its summed IR drop (`make ir-sum-eco`) and `make eco-frozen-top`. `make signoff-scripts-faults` and `make gds-faults` feed those scripts and the GDS step bad inputs, each of which must fail. `make eco-bench` runs the function checks on the late change's patched copy, and `make handoff` writes the hand-off views into `build/handoff`. A build of both levels from an empty build folder took 4 h 1 min for p14 and t13 (`make -j2 gds-top`, detailed routing on 12 threads and the other stages on 4), and the top's whole sign-off run some 95 minutes (t13), 2 h 8 min for t16 with flat timing and CI beside it.
+Outside CI, `make signoff` builds both levels from the checkout to GDS and runs in four phases: once the pipe is built, `signoff run` on the pipe and the late change's pipe (insertion, fix stage, views and its run) one at a time beside the top's build (`make -j2`); then `signoff run` on the top beside our own scripts (`make signoff-scripts`: flat timing across both levels, the top's outline, the floorplan checks and the SLVT share on the final databases) and the top's database on the ECO pipe; then `signoff run` on the top on the ECO pipe alone; and last the IR drop summed over both levels from the two runs' reports (`make ir-sum`), the late change's flat timing, its pipe's scan shift, its summed IR drop (`make ir-sum-eco`) and `make eco-frozen-top`. `make signoff SIGNOFF_FLAGS=--release` judges each level by the release bars. `make signoff-scripts-faults` and `make gds-faults` feed those scripts and the GDS step bad inputs, each of which must fail. `make eco-bench` runs the function checks on the late change's patched copy, and `make handoff` writes the hand-off views into `build/handoff`. From a clean checkout it took 9 h 21 min at commit c8bc237 (runs, Release runs). A build of both levels from an empty build folder took 4 h 1 min for p14 and t13 (`make -j2 gds-top`, detailed routing on 12 threads and the other stages on 4), and the top's whole sign-off run some 95 minutes (t13), 2 h 8 min for t16 with flat timing and CI beside it.
 
 ## Layout of the repository
 
