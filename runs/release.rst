@@ -105,6 +105,11 @@ The same command was started again in the same folder at 11:17 UTC on 2026-12-28
 
 Every figure equals the one recorded for p17, t18 and the late change on them. The summed IR drop of the frozen design failed in phase 2 only because it read the top's sign-off report while the top's release run, which empties its folder when it starts, was running beside it. Run by hand in the clean checkout after the run (``python3 tests/targets/ir_sum.py``), it passes with 2.271% VDD and 2.456% VSS. Commit b15485a moves it to phase 4 (``make ir-sum``) so that it reads a finished report. The same clean checkout also left a file with an unreadable name in its root: the incremental global routes of ``flow/eco.tcl``, ``flow/fix.tcl`` and ``flow/route.tcl`` start without a congestion report file, and OpenROAD then writes one under a name of random bytes in the working folder. ``flow/eco_insert.tcl`` already names one; the others wait for the next build of both levels, since those scripts are inputs of built stages.
 
+Hand-off views
+~~~~~~~~~~~~~~
+
+After the run, ``FLAT_JOBS=2 make handoff handoff-eco`` in the same checkout wrote the hand-off views from its databases in 12 minutes (15:22 to 15:34 UTC): 42 files for the frozen design and 69 with the late change's, the flat timing reports among them with their measured ``rst_n`` misses (2 of 12 sessions, and 2 of 6 for the late change). This was outside ``make signoff`` and is not in its wall time.
+
 Wall time
 ~~~~~~~~~
 

@@ -64,7 +64,7 @@ Closed:
 - Top slew, clocks and parasitics (t18): no logic pin over 320 ps and no clock pin over 60 ps at TT (worst 49.2 ps), port registers within 27.9 ps of their mean, and every net extracted, in its whole sign-off run.
 - The whole sign-off run of the top on the late change's pipe (`ssb_top_eco`, run alone, 2 h 6 min): 28 checks pass, its level check among them, since the late change's pipe is signed off; open are `rst_n` and the frozen check (see Open).
 - Release runs (runs, Release runs): `signoff run --release` on each configuration, and `make signoff SIGNOFF_FLAGS=--release` from a clean checkout with an empty build folder to its end, with each level's verdict and the wall time.
-- Hand-off targets `make handoff` and `make handoff-eco`, and the integration notes (doc, Integration notes). `make handoff` ran on p17 and t18 (42 files, the flat report with its two `rst_n` misses among them).
+- Hand-off targets `make handoff` and `make handoff-eco`, and the integration notes (doc, Integration notes). `make handoff` ran on p17 and t18 (42 files, the flat report with its two `rst_n` misses among them), and `make handoff handoff-eco` on the clean release run's databases (42 and 69 files, 12 minutes).
 - Our own checks beside the command (`make signoff-scripts`, each seen to fail on a bad input with `make signoff-scripts-faults`), and the scan shift simulation on the final netlists.
 
 Open:
