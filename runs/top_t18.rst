@@ -262,7 +262,7 @@ Without the lag the top's registers sit some 80 ps ahead of the pipes', so the t
 
 The pipe's share was looked at in a tree-step trial on p17's placement (scratch copy, not kept). The pipe's tree step puts its ungated registers at 187.5 ps and the registers of its latest clock gate at 249.6 ps on placement estimates, and then delays the register tree by 55.4 ps in three stages to meet them ("registers 239.5 ps after balance"). The latest gate is the crossbar's tap gate, an ``ICGx1`` in LVT that drives 800 tap registers through four levels. With every gate swapped to ``ICGx4`` in SLVT the latest gate's registers came to 242.8 ps and the balanced registers to 232.6 ps, 6.9 ps earlier, so the gate's own delay is a small part of the 55 ps. Some 3,600 of the pipe's 4,000 registers sit behind its 24 gates (429 on the ungated tree), and the gates' registers came to 191 to 243 ps with one root buffer feeding all 24 gates across the pipe. Feeding them from six buffers (``gate_feed {6}``, with the stronger gates) narrowed that to 188 to 230 ps apart from the tap gate at 251.0 ps, and the balanced registers came to 244.7 ps; three feed buffers made it worse (208 to 266 ps, balanced at 256.8 ps). So the depth of the gated subtrees, three buffer levels behind each gate, holds the pipe near 230 ps on placement estimates. A lower pipe latency would need shallower gated subtrees (larger leaf clusters, or gates cloned beside their registers), which was not tried, and a gain of some 35 ps there would lend the top only about 10 ps of window.
 
-A last question was whether ``rst_n``'s capture register alone can be moved, without a build: its clock taken from an earlier stage of the west branch (``clkbuf_west_1`` to ``clkbuf_west_7`` carry the clock some 290 um from the trunk to the west edge, for this register and ``clk_reg_phase`` only), and its data path cut to the port's own wire (the register stands 2 um from the pin, behind the input buffer ``wire1106`` and the hold buffer ``west_hold_115188``). Sessions of our own (not kept in the repository), one corner each on t18's sign-off database and SPEF with the sign-off helper's reference register, read every stage's early and late arrival and the data path; the figures below are sums of those arrivals, not a timed edit:
+A last question was whether ``rst_n``'s capture register alone can be moved, without a build: its clock taken from an earlier stage of the west branch (``clkbuf_west_1`` to ``clkbuf_west_7`` carry the clock some 290 um from the trunk to the west edge, for this register and ``clk_reg_phase`` only), and its data path cut to the port's own wire (the register stands 2 um from the pin, behind the input buffer ``wire1106`` and the hold buffer ``west_hold_115188``). Sessions of our own (not kept in the repository), one corner each on t18's sign-off database and SPEF with the reference register that the sign-off command's ``at_mean_arrival`` picks, read every stage's early and late arrival and the data path; the figures below are sums of those arrivals, not a timed edit:
 
 .. list-table::
    :header-rows: 1
@@ -284,7 +284,7 @@ A last question was whether ``rst_n``'s capture register alone can be moved, wit
      - passes
      - passes
 
-The earlier tap gains the window about 14 ps at SS (its sum from -3.9 to +10.0 ps) (the capture register's clock spread falls from 64.9 to 57.2 ps and the data path's from 6.7 ps to about 0.5 ps), and on these sums every check of the window is met, but by 1.9 to 3.2 ps of hold at each corner and 2.3 ps of flat setup. The tap lies 96 um east of the register, and that wire and the extra load on ``clkbuf_west_5`` add some 2 to 4 ps to the register's clock, which these sums leave out and which is as much as the hold margin. The register's output to the next reset stage would then need hold repair for its 71 ps lead. A change that rests on margins smaller than the error of its own estimate was not made; the row still needs a lower latency of the whole block, as above.
+The earlier tap gains the window about 14 ps at SS, its sum going from -3.9 to +10.0 ps (the capture register's clock spread falls from 64.9 to 57.2 ps and the data path's from 6.7 ps to about 0.5 ps), and on these sums every check of the window is met, but by 1.9 to 3.2 ps of hold at each corner and 2.3 ps of flat setup. The tap lies 96 um east of the register, and that wire and the extra load on ``clkbuf_west_5`` add some 2 to 4 ps to the register's clock, which these sums leave out and which is as much as the hold margin. The register's output to the next reset stage would then need hold repair for its 71 ps lead. A change that rests on margins smaller than the error of its own estimate was not made; the row still needs a lower latency of the whole block, as above.
 
 Open after this run
 -------------------
