@@ -262,6 +262,34 @@ Without the lag the top's registers sit some 80 ps ahead of the pipes', so the t
 
 The pipe's share was looked at in a tree-step trial on p17's placement (scratch copy, not kept). The pipe's tree step puts its ungated registers at 187.5 ps and the registers of its latest clock gate at 249.6 ps on placement estimates, and then delays the register tree by 55.4 ps in three stages to meet them ("registers 239.5 ps after balance"). The latest gate is the crossbar's tap gate, an ``ICGx1`` in LVT that drives 800 tap registers through four levels. With every gate swapped to ``ICGx4`` in SLVT the latest gate's registers came to 242.8 ps and the balanced registers to 232.6 ps, 6.9 ps earlier, so the gate's own delay is a small part of the 55 ps. Some 3,600 of the pipe's 4,000 registers sit behind its 24 gates (429 on the ungated tree), and the gates' registers came to 191 to 243 ps with one root buffer feeding all 24 gates across the pipe. Feeding them from six buffers (``gate_feed {6}``, with the stronger gates) narrowed that to 188 to 230 ps apart from the tap gate at 251.0 ps, and the balanced registers came to 244.7 ps; three feed buffers made it worse (208 to 266 ps, balanced at 256.8 ps). So the depth of the gated subtrees, three buffer levels behind each gate, holds the pipe near 230 ps on placement estimates. A lower pipe latency would need shallower gated subtrees (larger leaf clusters, or gates cloned beside their registers), which was not tried, and a gain of some 35 ps there would lend the top only about 10 ps of window.
 
+Gates cloned beside their registers were then tried in the pipe's tree step on p17's placement (scratch copies of the checkout, not kept; the tree step of ``flow/cts.tcl`` with a step added before the tree builder runs). Each of the 24 gates was split by k-means into copies that take at most 32 or 16 of its registers, each copy placed at the middle of its group and driven from the gate's clock and enable nets, and the copies hung on a feed of one or two levels (``gate_feed``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree step on p17's placement
+     - Ungated registers
+     - Latest gate's registers
+     - After balance
+   * - as built: 24 gates (``ICGx1``), one feed buffer
+     - 187.5 ps
+     - 249.6 ps
+     - 239.5 ps
+   * - 117 gates (``ICGx1``) of at most 32 registers, feed of 8
+     - 195.7 ps
+     - 276.8 ps
+     - 267.8 ps
+   * - 117 gates (``ICGx2``) of at most 32 registers, feed of 16 and 4
+     - 189.1 ps
+     - 250.9 ps
+     - 243.3 ps
+   * - 234 gates (``ICGx2``) of at most 16 registers, feed of 12
+     - 187.9 ps
+     - 277.7 ps
+     - stopped
+
+More gates need a deeper or wider feed, and the latest of many copies sets the balance, so no variant lowered the pipe's latency. Gate cloning was not built.
+
 A last question was whether ``rst_n``'s capture register alone can be moved, without a build: its clock taken from an earlier stage of the west branch (``clkbuf_west_1`` to ``clkbuf_west_7`` carry the clock some 290 um from the trunk to the west edge, for this register and ``clk_reg_phase`` only), and its data path cut to the port's own wire (the register stands 2 um from the pin, behind the input buffer ``wire1106`` and the hold buffer ``west_hold_115188``). Sessions of our own (not kept in the repository), one corner each on t18's sign-off database and SPEF with the reference register that the sign-off command's ``at_mean_arrival`` picks, read every stage's early and late arrival and the data path; the figures below are sums of those arrivals, not a timed edit:
 
 .. list-table::
@@ -285,6 +313,39 @@ A last question was whether ``rst_n``'s capture register alone can be moved, wit
      - passes
 
 The earlier tap gains the window about 14 ps at SS, its sum going from -3.9 to +10.0 ps (the capture register's clock spread falls from 64.9 to 57.2 ps and the data path's from 6.7 ps to about 0.5 ps), and on these sums every check of the window is met, but by 1.9 to 3.2 ps of hold at each corner and 2.3 ps of flat setup. The tap lies 96 um east of the register, and that wire and the extra load on ``clkbuf_west_5`` add some 2 to 4 ps to the register's clock, which these sums leave out and which is as much as the hold margin. The register's output to the next reset stage would then need hold repair for its 71 ps lead. A change that rests on margins smaller than the error of its own estimate was not made; the row still needs a lower latency of the whole block, as above.
+
+The same edit was then timed instead of summed. In sessions of our own (not kept in the repository), one per corner and mode on t18's sign-off database and SPEF with the committed SDC, the capture register's clock pin was moved to the net of ``clkbuf_west_5`` and its D pin to the output of the input buffer ``wire1106`` (the hold buffer left out) or to the port itself, by netlist edits in the timer. The moved pins have no parasitics there, so the tap's 96 um of wire and the D pin's stub are left out; with them the register's clock would come some 2 to 4 ps later. Setup / hold of ``rst_n`` in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Capture register
+     - func SS
+     - shift SS (hold)
+     - func TT
+     - func FF
+   * - as built
+     - +11.8 / -15.7
+     - -18.4
+     - +50.5 / -16.4
+     - +71.5 / -16.2
+   * - clock from ``clkbuf_west_5``, data path as built
+     - -50.3 / +54.9
+     - +52.2
+     - +2.3 / +37.6
+     - +31.5 / +28.9
+   * - the same, D from ``wire1106``
+     - -21.6 / +27.3
+     - +24.6
+     - +23.1 / +18.9
+     - +46.6 / +14.8
+   * - the same, D from the port
+     - +1.7 / +2.4
+     - -0.3
+     - +41.4 / +1.6
+     - +60.4 / +1.8
+
+At SS the window's sum reaches at most 5.7 ps (D from ``wire1106``), not the 10.0 ps of the summed arrivals. With D on the port itself the sum does not gain the data path's spread of 6.7 ps, as the sums had assumed; that case was not traced further. Shift mode's reference register sits 2.7 ps earlier than func's at SS, and flat timing's 3.9 ps later, so a split of the window that passes the top's two modes and flat timing needs at least 6.6 ps at SS before any margin. In the same sessions, each of the eight SDFHx flops in LVT and SLVT took the capture register's place (SDFHx2 in SLVT, as built, gave the highest sum), and a smaller or faster input or hold buffer raised the sum by at most 1.3 ps. An edit of the capture register alone therefore cannot close the window at t18's latency, and none was made.
 
 Open after this run
 -------------------
