@@ -4,6 +4,7 @@ set build build/$level
 read_db $build/5_2_route.odb
 set block [ord::get_db_block]
 source flow/corners.tcl
+source flow/reroute.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7_75t_*}
 
 # The SDC is read after the SPEF, because the port budgets pick their reference pins on the
@@ -17,30 +18,9 @@ read_sdc constraints/$level.func.sdc
 set_propagated_clock [all_clocks]
 
 # VIOLATIONS ON THE ROUTED DATABASE
-proc report_state {file} {
-    sta::redirect_file_begin $file
-    foreach corner $::repair_corners {
-        puts "corner $corner"
-        report_checks -scenes $corner -path_delay min_max -format end -group_path_count 3 -digits 1
-    }
-    report_tns -digits 1
-    report_worst_slack -max -digits 1
-    report_worst_slack -min -digits 1
-    report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
-    sta::redirect_file_end
-    puts [exec cat $file]
-}
 report_state $build/reports/5_3_eco_before.txt
 
 # PLACEMENT BEFORE THE EDITS
-proc placement {} {
-    set cells [dict create]
-    foreach inst [$::block getInsts] {
-        dict set cells [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
-    }
-    return $cells
-}
-
 set cells_before [placement]
 
 # EDITS
@@ -48,7 +28,7 @@ set cells_before [placement]
 # repaired on the routed parasitics.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
-global_route -start_incremental
+global_route -start_incremental -congestion_report_file $build/reports/5_3_eco_congestion_start.rpt
 # Without an estimate, the repair judged its new nets by wire load (EST-0027): in run p16 a scan
 # enable net that it buffered ended at 341.5 ps against 320. New nets are estimated on placement,
 # because after detailed routing the global routes no longer reach every pin (RSZ-0074), and the
@@ -204,21 +184,7 @@ set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -setup -skip_buffer_removal -repair_tns 100
 
 # LEGALIZE NEW AND RESIZED CELLS
-# Cells that kept their place and master are locked, so that only the new ones move.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
-    if {[lindex [dict get $cells_before $name] 2] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_new $block $cells_before
 
 # ROUTE AGAIN
 # Routed incrementally, the changed nets stopped the detailed router on pins of untouched cells
@@ -262,7 +228,7 @@ report_state $build/reports/5_3_eco_after.txt
 # this time.
 if {[info exists eco_rounds] && $eco_rounds > 1} {
     set cells_before [placement]
-    global_route -start_incremental
+    global_route -start_incremental -congestion_report_file $build/reports/5_3_eco_congestion_start.rpt
     estimate_parasitics -placement
     foreach corner $repair_corners {
         read_spef -corner $corner $build/5_3_eco.spef
@@ -278,39 +244,12 @@ if {[info exists eco_rounds] && $eco_rounds > 1} {
     # enable read +11.0 ps after it and -61.7 ps on the rerouted nets, behind a hold buffer at
     # noc_rsp_valid. Setup is repaired again here on the extraction, by sizing first.
     repair_timing -setup -skip_buffer_removal -repair_tns 100
-    set locked {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
-        if {[lindex [dict get $cells_before $name] 2] eq [[$inst getMaster] getName]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
-    set touched {}
-    dict for {name state} [placement] {
-        if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
-            foreach iterm [[$block findInst $name] getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && ![$net isSpecial]} {
-                    dict set touched [$net getName] $net
-                }
-            }
-        }
-    }
+    legalize_new $block $cells_before
+    set touched [nets_of_cells $block [changed_cells $cells_before [placement]]]
     puts "eco: second round, [dict size $touched] nets rerouted"
     global_route -end_incremental -congestion_report_file $build/reports/5_3_eco_congestion.rpt
     global_connect
-    dict for {name net} $touched {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
+    destroy_wires $block [dict keys $touched]
     detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1
     set violations [detailed_route_num_drvs]
     puts "eco: $violations routing violations after the second round"

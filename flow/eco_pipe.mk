@@ -38,7 +38,7 @@ eco-fix-pipe: eco-route-pipe
 	@FIX_LEVEL=ssb_pipe FIX_BUILD=$(eco_pipe) FIX_FROM=6_final FIX_TO=6_fix FIX_FINAL=1 \
 	    flow/stage.sh ssb_pipe_eco 6_fix \
 	    "$(eco_pipe)/6_fix.odb $(eco_pipe)/6_fix.spef $(eco_pipe)/6_fix.def $(eco_pipe)/6_fix.v $(eco_pipe)/6_fix.lef" \
-	    "$(eco_pipe)/6_final.odb $(eco_pipe)/6_final.spef flow/fix.tcl flow/corners.tcl $(ssb_pipe_kit) $(ssb_pipe_sdc)" \
+	    "$(eco_pipe)/6_final.odb $(eco_pipe)/6_final.spef flow/fix.tcl flow/reroute.tcl flow/corners.tcl $(ssb_pipe_kit) $(ssb_pipe_sdc)" \
 	    $(OPENROAD_ROUTE) flow/fix.tcl
 
 # VIEWS

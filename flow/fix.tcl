@@ -44,6 +44,7 @@ puts "fix: $renamed nets renamed that had an instance's name"
 # The clock slew bar is set at TT, so TT is loaded beside the two repair corners.
 set repair_corners {SS TT FF}
 source flow/corners.tcl
+source flow/reroute.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7_75t_*}
 set ::clock_tree_built 1
 source $platform/setRC.tcl
@@ -178,17 +179,10 @@ if {![dict size $logic] && ![dict size $clock]} {
 # PLACEMENT BEFORE THE EDITS
 # A final database carries fill, which goes until the new cells are legal and routed.
 remove_fillers
-proc placement {} {
-    set cells [dict create]
-    foreach inst [$::block getInsts] {
-        dict set cells [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
-    }
-    return $cells
-}
 set cells_before [placement]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
-global_route -start_incremental
+global_route -start_incremental -congestion_report_file $build/reports/${to}_congestion_start.rpt
 
 # LOGIC NETS
 # One buffer beside the driver takes every load of the net, so that the driver sees a short stub
@@ -300,42 +294,18 @@ dict for {name iterms} $leaves {
 }
 
 # LEGALIZE THE NEW CELLS
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before [$inst getName]]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+# The stage resizes no cell, so every cell that was placed before it is locked.
+legalize_new $block $cells_before
 
 # ROUTE THE CHANGED NETS
-set touched {}
-dict for {name state} [placement] {
-    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
-        foreach iterm [[$block findInst $name] getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set touched [$net getName] $net
-            }
-        }
-    }
-}
+set touched [nets_of_cells $block [changed_cells $cells_before [placement]]]
 foreach net $split_nets {
-    dict set touched [$net getName] $net
+    dict set touched [$net getName] 1
 }
 puts "fix: [dict size $touched] nets rerouted"
 global_route -end_incremental -congestion_report_file $build/reports/${to}_congestion.rpt
 global_connect
-dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
+destroy_wires $block [dict keys $touched]
 detailed_route -output_drc $build/reports/${to}_drc.rpt -verbose 1
 set violations [detailed_route_num_drvs]
 puts "fix: $violations routing violations"

@@ -57,14 +57,14 @@ droute-$(1): groute-$(1)
 
 eco-$(1): droute-$(1)
 	@flow/stage.sh $(2) 5_3_eco "build/$(2)/5_3_eco.odb" \
-	    "build/$(2)/5_2_route.odb build/$(2)/5_2_route.spef flow/eco.tcl flow/corners.tcl $$($(2)_kit) $$($(2)_sdc) $(6)" \
+	    "build/$(2)/5_2_route.odb build/$(2)/5_2_route.spef flow/eco.tcl flow/reroute.tcl flow/corners.tcl $$($(2)_kit) $$($(2)_sdc) $(6)" \
 	    $(OPENROAD_ROUTE) flow/eco.tcl
 
 # Slew left over after the ECO stage's reroute, judged on its extraction. With nothing over, the
 # stage copies the ECO stage's database and SPEF unchanged.
 fix-$(1): eco-$(1)
 	@flow/stage.sh $(2) 5_4_fix "build/$(2)/5_4_fix.odb build/$(2)/5_4_fix.spef" \
-	    "build/$(2)/5_3_eco.odb build/$(2)/5_3_eco.spef flow/fix.tcl flow/corners.tcl $$($(2)_kit) $$($(2)_sdc) $(7)" \
+	    "build/$(2)/5_3_eco.odb build/$(2)/5_3_eco.spef flow/fix.tcl flow/reroute.tcl flow/corners.tcl $$($(2)_kit) $$($(2)_sdc) $(7)" \
 	    $(OPENROAD_ROUTE) flow/fix.tcl
 
 clean-$(1):

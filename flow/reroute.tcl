@@ -1,7 +1,24 @@
-# REROUTE AFTER AN EDIT ON A ROUTED DATABASE
-# Shared by the ECO stage of each level (eco.tcl) and by the late change's insertion
-# (eco_insert.tcl). The global routes of the changed nets are already updated
-# (global_route -end_incremental).
+# EDITS ON A ROUTED DATABASE
+# Shared by the ECO stage (eco.tcl) and the fix stage (fix.tcl) of each level: the state report,
+# the placement before and after an edit, the legalization of new and resized cells, and the
+# changed nets. The late change's insertion (eco_insert.tcl) uses the reroute below and still
+# defines its own state report, placement and legalization, which replace these when it runs.
+# The procedures that take no block read the global one.
+
+# Violations at each repair corner, written to $file and printed.
+proc report_state {file} {
+    sta::redirect_file_begin $file
+    foreach corner $::repair_corners {
+        puts "corner $corner"
+        report_checks -scenes $corner -path_delay min_max -format end -group_path_count 3 -digits 1
+    }
+    report_tns -digits 1
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
+    sta::redirect_file_end
+    puts [exec cat $file]
+}
 
 # The placement of every instance: {name {location orientation master}}.
 proc cell_states {block} {
@@ -10,6 +27,29 @@ proc cell_states {block} {
         dict set cells [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
     }
     return $cells
+}
+
+proc placement {} {
+    return [cell_states $::block]
+}
+
+# Cells that kept their place and master since $before are locked, so that only the new and the
+# resized ones move.
+proc legalize_new {block before} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+        if {[lindex [dict get $before $name] 2] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
 }
 
 # Instances that are new, or whose place, orientation or master changed.
@@ -58,6 +98,7 @@ proc destroy_wires {block names} {
     }
 }
 
+# The global routes of the changed nets are already updated (global_route -end_incremental).
 # The nets in $nets and those on the pins of every cell that shares a row with a changed cell
 # within a micron of it lose their wires, and the detailed router runs. An untouched pin beside
 # a new cell can lose its access point, and the router then stops on it (DRT-1231) at the end of

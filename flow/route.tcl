@@ -31,8 +31,9 @@ puts [exec cat $build/reports/5_1_grt_pre_repair.txt]
 
 # Setup repair on global-route parasitics reroutes after every move, which took over ten minutes
 # without a pass on 800 tap outputs. It runs after hold repair, on the few paths that hold
-# buffers pushed over, and keeps those buffers.
-global_route -start_incremental
+# buffers pushed over, and keeps those buffers. Every global route names its congestion report:
+# without a name, the incremental start wrote one named in random bytes into the working folder.
+global_route -start_incremental -congestion_report_file $build/reports/5_1_congestion_repair_start.rpt
 
 # Routed parasitics left the scan enable and some clock-gate enable nets over the 320 ps slew
 # limit at sign-off, so the slew is repaired here with a margin and with the test inputs' case
@@ -89,7 +90,7 @@ for {set round 2} {$round <= $rounds} {incr round} {
     estimate_parasitics -global_routing
     puts "grt: setup repair round $round"
     report_worst_slack -max -digits 1
-    global_route -start_incremental
+    global_route -start_incremental -congestion_report_file $build/reports/5_1_congestion_repair_start.rpt
     repair_timing -setup -skip_buffer_removal -repair_tns 100 \
         -setup_margin [expr {[info exists grt_setup_margin] ? $grt_setup_margin : 0.0}]
     detailed_placement

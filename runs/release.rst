@@ -141,3 +141,37 @@ Verdicts of release 1.0
      - flat timing on ``rst_n`` at SS (row ``flat_timing``) in both views; the IR sum of phase 2 for the ordering fault above
 
 The release is therefore not signed off. Without the release bars, the same misses are the rows of ``signoff/pending``, and the whole runs of record read SIGNOFF OPEN for ``ssb_pipe``, ``ssb_top`` and ``ssb_top_eco`` and SIGNOFF PASS for ``ssb_pipe_eco``.
+
+Flow cleanup
+------------
+
+Two flow defects that the clean run showed were then worked on: ``global_route -start_incremental`` in ``flow/route.tcl``, ``flow/eco.tcl`` and ``flow/fix.tcl`` had no congestion report file, so OpenROAD wrote its report under a name of random bytes into the checkout's root, and the ECO and fix stages each carried their own state report, placement record, legalization and changed-net list. Every incremental start now names a report in the build folder, and the two stages take those procedures from ``flow/reroute.tcl``. The insertion of the late change (``flow/eco_insert.tcl``) was patched the same way at first, but its stage was not run again, so it keeps its own copies.
+
+Since these scripts are inputs of built stages, the stages from global route on were run again with the patch in the clean run's checkout and build folder, at the flow's thread counts, on 2026-12-28 between 16:28 and 20:30 UTC, and their outputs compared with p17's and t18's in the shared build folder (netlists, DEFs, GDS, abstracts and views byte for byte, SPEF but for its date line):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stages
+     - Time
+     - Result
+   * - top: global route, detailed route, ECO stage, fix stage, final stage
+     - 713 s, 2,715 s, 4,089 s, 1,564 s, 214 s
+     - routed, ECO and fix SPEF, final DEF, netlist and SPEF equal t18's; no file was written into the checkout's root
+   * - pipe: global route, first run (beside tree-step trials of ours)
+     - 23 min
+     - log equal to p17's, but its route guides (``write_guides``) differ from p17's in one net: a buffer net came one number higher, and the detailed route from it differed
+   * - pipe: global route run twice more in scratch copies, once with the committed ``flow/route.tcl`` and once with the patched one
+     - 23 min each
+     - both give p17's route guides
+   * - pipe: detailed route from the patched scratch run's database
+     - 1,108 s
+     - SPEF equal p17's
+   * - pipe: ECO stage with the patch, then fix stage (nothing over), final stage, views, GDS
+     - 1,749 s, 32 s, 42 s, 1 min
+     - log equal to p17's up to the first pass of the second round's incremental route, which ends with 595 violations where p17 had 596; the ECO SPEF, final DEF, GDS, SPEF and timing views then differ from p17's, the netlist and abstract do not
+   * - pipe: ECO stage with the committed ``flow/eco.tcl`` on the same input
+     - 30 min
+     - the same log and a SPEF equal to the patched stage's, so the patch does not change the stage's result
+
+So the patch changes no result where its stages see the same input, and the top rebuilds t18 byte for byte with it. The pipe showed two effects that the patch does not cause: its global route once gave one net another number, and its ECO stage's second round does not repeat p17 from a detailed route whose SPEF equals p17's but whose database came from another global-route run. The clean release run did rebuild p17 byte for byte; what makes the second round depend on the database's history was not traced. The late change's stages were not run on this rebuilt pipe, since its final database is not p17's. These scratch copies were not kept.
