@@ -103,7 +103,7 @@ The same command was started again in the same folder at 11:17 UTC on 2026-12-28
      - 15:12 to 15:17
      - flat timing 4 of 6 sessions, ``rst_n`` hold -11.3 ps in func and -11.5 ps in shift at SS, setup +3.3 ps at SS, tap spread 22.8/23.3/30.4 ps; scan shift PASS (chains of 2,087 and 2,116 flops); the two top databases equal byte for byte; IR 2.277% VDD and 2.462% VSS summed, PASS
 
-Every figure equals the one recorded for p17, t18 and the late change on them. The summed IR drop of the frozen design failed in phase 2 only because it read the top's sign-off report while the top's release run, which empties its folder when it starts, was running beside it. Run by hand in the clean checkout after the run (``python3 tests/targets/ir_sum.py``), it passes with 2.271% VDD and 2.456% VSS. Commit b15485a moves it to phase 4 (``make ir-sum``) so that it reads a finished report. The same clean checkout also left a file with an unreadable name in its root: the incremental global routes of ``flow/eco.tcl``, ``flow/fix.tcl`` and ``flow/route.tcl`` start without a congestion report file, and OpenROAD then writes one under a name of random bytes in the working folder. ``flow/eco_insert.tcl`` already names one; the others wait for the next build of both levels, since those scripts are inputs of built stages.
+Every figure equals the one recorded for p17, t18 and the late change on them. The summed IR drop of the frozen design failed in phase 2 only because it read the top's sign-off report while the top's release run, which empties its folder when it starts, was running beside it. Run by hand in the clean checkout after the run (``python3 tests/targets/ir_sum.py``), it passes with 2.271% VDD and 2.456% VSS. Commit b15485a moves it to phase 4 (``make ir-sum``) so that it reads a finished report. The same clean checkout also left a file with an unreadable name in its root: the incremental global routes of ``flow/eco.tcl``, ``flow/fix.tcl`` and ``flow/route.tcl`` start without a congestion report file, and OpenROAD then writes one under a name of random bytes in the working folder. ``flow/eco_insert.tcl`` already names one; the others wait for the next build of both levels, since those scripts are inputs of built stages. They were named later (section Flow cleanup below).
 
 Hand-off views
 ~~~~~~~~~~~~~~
