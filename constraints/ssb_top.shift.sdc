@@ -10,7 +10,8 @@ set register_clock clk
 # and because the shift paths need hold repair. Free test_mode still passes clk through the
 # bypass mux to the register domain.
 if {[info exists ::env(SIGNOFF_MODE)]} {
-    # Test mode clocks the register domain from clk and opens every clock gate.
+    # Test mode clocks the register domain from clk and opens the pipes' clock gates. The top's
+    # gates (the reorder buffer's return gate and the distributor's slot gates) open on scan_en.
     set_case_analysis 1 [get_ports test_mode]
     # Shift: every flop takes SI.
     set_case_analysis 1 [get_ports scan_en]

@@ -239,7 +239,7 @@ The SRAM power behind these figures is the requirements' count (3.0 mW a 256x128
 Scan
 ----
 
-The block has 12 scan chains. Chains 0 to 3 are the top's own, and chains 4+2N and 5+2N are pipe N's two chains, which run from the pipe's ``scan_in`` to its ``scan_out`` through the top's wires. The chip shifts with ``scan_en`` and ``test_mode`` both high, with ``clk`` at 100 MHz. ``test_mode`` clocks the register domain from ``clk`` and opens every clock gate. The divider register is left off the chains, because its output drives the register clock. In ``func`` both ``scan_en`` and ``test_mode`` must be low, ``scan_in`` is ignored and ``scan_out`` must not be sampled.
+The block has 12 scan chains. Chains 0 to 3 are the top's own, and chains 4+2N and 5+2N are pipe N's two chains, which run from the pipe's ``scan_in`` to its ``scan_out`` through the top's wires. The chip shifts with ``scan_en`` and ``test_mode`` both high, with ``clk`` at 100 MHz. ``test_mode`` clocks the register domain from ``clk`` and opens every clock gate in the pipes. The top's clock gates, the reorder buffer's return gate and the distributor's twelve slot gates (6,664 flops), take ``scan_en`` as their test enable instead: they are open in shift, and in capture, with ``scan_en`` low, the flops behind them load only when the gate's functional enable is high. The divider register is left off the chains, because its output drives the register clock. In ``func`` both ``scan_en`` and ``test_mode`` must be low, ``scan_in`` is ignored and ``scan_out`` must not be sampled.
 
 .. list-table:: Chains of run t18 (scan shift simulation on its final netlist)
    :header-rows: 1

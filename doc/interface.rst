@@ -258,7 +258,7 @@ In ``func`` both ``scan_en`` and ``test_mode`` are low. ``test_mode`` high clock
 Tiles and the memory layout
 ---------------------------
 
-The volume is an x-fastest array of FP32 points in memory. A tile is 32 x 32 x D points (halo included) with its point (0, 0, 0) at byte address BASE. Its point (x, y, z) lies at BASE + 4x + ROW_PITCH y + PLANE_PITCH z. BASE, ROW_PITCH and PLANE_PITCH are multiples of 4, and a row of 32 points (128 bytes) may start at any such address. A row then touches two 64-byte beats when it starts on a 64-byte boundary and three otherwise.
+The volume is an x-fastest array of FP32 points in memory. A tile is 32 x 32 x D points (halo included) with its point (0, 0, 0) at byte address BASE. Its point (x, y, z) lies at BASE + 4x + ROW_PITCH y + PLANE_PITCH z. Addresses wrap modulo 2^48. A point is little-endian: its byte at the lowest address is bits 7:0. BASE, ROW_PITCH and PLANE_PITCH are multiples of 4, and a row of 32 points (128 bytes) may start at any such address. A row then touches two 64-byte beats when it starts on a 64-byte boundary and three otherwise.
 
 For each row of each tile, in tile order, the block requests every beat that the row touches, in address order, and hands the row's 32 points to the pipe. Points of a beat outside the row are dropped.
 
@@ -266,21 +266,21 @@ NoC read channel
 ----------------
 
 - A request moves when ``noc_req_valid`` and ``noc_req_ready`` are high at a ``clk`` edge. Once ``noc_req_valid`` is high it stays high, with address and tag unchanged, until the request moves.
-- The tag is {pipe number[1:0], ring index[5:0]}. Each pipe has its own ring of 64 tags, used in ring order. A tag is in use from its request until its beat is released to the pipe, so at most 64 requests of one pipe are outstanding.
+- The tag is {pipe number[1:0], ring index[5:0]}. Each pipe has its own ring of 64 tags, used in ring order. A tag is in use from the cycle in which its request is issued, the cycle before the request is first presented or earlier when it waits behind a request that has not moved, until its release is scheduled, two cycles before the beat is read. So at most 64 requests of one pipe are outstanding.
 - A return moves when ``noc_rsp_valid`` and ``noc_rsp_ready`` are high. The NoC returns each request exactly once, in any order. A request counts as outstanding from the cycle in which it moves until its return moves.
-- A return whose tag is not outstanding (never requested since reset, or already returned) is taken and dropped. It sets ``EVENTS.STRAY`` and counts in ``STRAY_COUNT``. It changes no other state.
+- A return whose tag is not outstanding (never requested since reset, or already returned) is taken and dropped. It sets ``EVENTS.STRAY`` and counts in ``STRAY_COUNT``, both from cycle t+3 for a return that moves in cycle t. It changes no other state.
 - ``noc_rsp_ready`` is a register output. It is low in the cycle before every cycle in which the reorder buffer reads a beat for release, and during reset. A return is written into the reorder buffer in the cycle after it moves, so a return write and a release read never meet in one cycle. When both are possible the release goes first.
 - Beats of each pipe are released in that pipe's request order, independently of the other pipes, and in round robin among the pipes that can take one. Each pipe has three beats of buffer behind the reorder buffer.
 - A release is scheduled two cycles before its read, and ``noc_rsp_ready`` is low in the cycle between. A return that moves in cycle t is written in cycle t+1, can be scheduled in cycle t+2 and is read in cycle t+4 at the earliest. No release is scheduled in the cycle after another release is scheduled, so releases take at most every second cycle (0.5 beats a cycle against the 0.375 needed) and ``noc_rsp_ready`` is never low in two cycles in a row.
 - The NoC must return each request exactly once. A duplicate that arrives while its tag is not outstanding is dropped as stray, but one that arrives after the tag has been requested again is taken as that request's data, because a tag carries no generation.
 - With every row unaligned (three beats a row) the four pipes need 0.375 beats a cycle. One point a cycle in every pipe is sustained when every return arrives within 600 cycles of its request. With every row aligned, 900 cycles. The plan derives these bounds.
 - The rate is measured for each pipe over one job of L points, from the cycle that sends the window of S[0] to the cycle that sends the window of S[L-4097], the last one sent while input still arrives. It is (L - 4096) windows over the cycles of that span, and the block's figure is the lowest of the four pipes.
-- That rate is stated for tiles whose ROW_PITCH and PLANE_PITCH are multiples of 64 bytes, so that every row of a tile has the same alignment. Where the alignment changes from one row to the next (between two tiles, or inside a tile with other pitches), a beat that holds only one or two points of a row can follow another such beat, and a pipe may then miss a few cycles of input.
+- That rate is stated for tiles whose ROW_PITCH and PLANE_PITCH are multiples of 64 bytes, so that every row of a tile has the same alignment. Where the alignment changes from one row to the next (between two tiles, or inside a tile with other pitches), a beat that holds only one or two points of a row can follow another such beat, and a pipe may then miss a few cycles of input, and keeps at least 0.99 points a cycle over a job.
 
 Registers
 ---------
 
-The register block is an AXI4-Lite slave with 32-bit data and a 12-bit byte address. It takes one write and one read at a time. ``s_axi_awready`` and ``s_axi_wready`` rise together, when both valids are high and no write response is pending. ``bresp`` and ``rresp`` are always OKAY (0). An address that is not in the table reads zero and ignores writes. ``wstrb`` selects the bytes written.
+The register block is an AXI4-Lite slave with 32-bit data and a 12-bit byte address. It takes one write and one read at a time. ``s_axi_awready`` and ``s_axi_wready`` rise together, when both valids are high and no write response is pending. ``s_axi_bvalid`` rises at the ``clk_reg`` edge that accepts the write, and ``s_axi_rvalid`` at the one that accepts the read. ``bresp`` and ``rresp`` are always OKAY (0). An address that is not in the table reads zero and ignores writes. ``wstrb`` selects the bytes written.
 
 .. list-table::
    :header-rows: 1
@@ -296,7 +296,7 @@ The register block is an AXI4-Lite slave with 32-bit data and a 12-bit byte addr
    * - 0x004
      - STATUS
      - RO
-     - bits 2N+1:2N: descriptors queued for pipe N (0 to 2). Bit 8: datapath reset in progress. Bit 9: idle (no descriptor queued, no tag in use, every pipe waiting for input).
+     - bits 2N+1:2N: descriptors queued for pipe N (0 to 2). Bit 8: datapath reset in progress. Bit 9: idle (no descriptor queued, no tag in use, every pipe waiting for input, which a pipe writing its zero planes is not).
    * - 0x008
      - EVENTS
      - W1C
@@ -375,7 +375,7 @@ Transfers between ``clk_reg`` and ``clk``
      - a level held by the ``clk`` domain until the register domain has dropped the request
    * - STATUS, EVENTS, STRAY_COUNT
      - ``clk`` to ``clk_reg``
-     - levels, sampled by the register domain at each ``clk_reg`` edge
+     - levels, sampled by the register domain at each ``clk_reg`` edge. A read returns the value held in the phase cycle whose closing ``clk_reg`` edge accepts it.
 
 - An event that sets an EVENTS bit in the same ``clk`` cycle as a write-1-to-clear of that bit leaves it set.
 - A read and a write of one register accepted in the same ``clk_reg`` cycle: the read returns the value from before the write.
@@ -403,7 +403,7 @@ Resets
    * - CTRL.RESET
      - the datapath: descriptor queues, request generator, tag rings, reorder buffer flags, distributor and the four pipes
      - self-timed
-     - no new request is issued once the request reaches the ``clk`` domain. A request offered before that completes. No new release is scheduled, and one already scheduled completes its read. Returns are still taken (``noc_rsp_ready`` stays high, apart from the cycle before the read of a release already scheduled) and their data may be dropped. When every outstanding tag has returned, the datapath is cleared, so no old return can meet a reused tag. The clear waits for returns, not for releases.
+     - no request is first presented after the phase cycle in which CTRL.RESET acts, and one presented earlier is held until it moves. No new release is scheduled, and one already scheduled completes its read. Returns are still taken (``noc_rsp_ready`` stays high, apart from the cycle before the read of a release already scheduled) and their data may be dropped. When every outstanding tag has returned, the datapath is cleared, so no old return can meet a reused tag. The clear waits for returns, not for releases: if CTRL.RESET acts in cycle t and the last outstanding return moves in cycle t' (or none is outstanding, t' = t), the nine cycles in which ``noc_rsp_ready`` is low for the clear begin at the latest in cycle max(t, t') + 4. ``tap_valid`` is low from the second of those nine cycles.
 
 - ``rst_n`` is sampled at the west edge by one register (``u_reset_ctrl.reset_west``), which is its only load. Every use of the reset reads that register or one of the two stages after it, and the third stage resets every unit and pipe. Below, cycle 1 is the first ``clk`` cycle in which ``rst_n`` is high. The block comes out of reset in cycle 4.
 - The register domain is reset from its first ``clk_reg`` edge after the west register goes low (so ``s_axi_bvalid`` and ``s_axi_rvalid`` are low within four ``clk`` cycles of ``rst_n`` falling). After a release it is still reset at the ``clk_reg`` edges that end cycles 4 and 6, and it runs from the edge that ends cycle 8, at either divider phase. Its ready outputs are low all that time.
@@ -412,8 +412,8 @@ Resets
 - The minimum length of ``rst_n`` comes from the register domain. Its hold stages load the block reset, which falls two cycles after the west register. Four cycles low are enough for the first hold stage to take that low level before the west register rises again, at either divider phase.
 - No port accepts a transfer while the logic behind it is in reset: ``noc_rsp_ready`` and ``noc_req_valid`` are low while the datapath is reset by ``rst_n`` and during the 8-cycle clear of CTRL.RESET and the cycle after it (``noc_rsp_ready`` is a register, so it is low for nine cycles), every AXI4-Lite ready is low while the register domain is reset, and each pipe's ``in_ready`` is low while the pipe is reset and while it writes its zero planes.
 - ``EVENTS`` and ``STRAY_COUNT`` live in the ``clk`` domain and are cleared by ``rst_n`` only. Descriptors cleared by CTRL.RESET do not set ``EVENTS.FREE``.
-- A DESC_PUSH whose address and data moved before ``s_axi_aresetn`` took effect is pushed, and only its response is lost.
-- CTRL.RESET reads 1 from the write until the datapath reset is complete. The datapath's own reset lasts 8 ``clk`` cycles. After it the pipes write their four zero planes. A write to CTRL.RESET while it reads 1 has no further effect. ``s_axi_aresetn`` during a datapath reset drops the request bit, so CTRL.RESET then reads 0, but a datapath reset that has started runs to its end and STATUS bit 8 stays set until it is complete.
+- A write to DESC_PUSH, EVENTS or CTRL whose address and data moved before ``s_axi_aresetn`` took effect acts, and only its response is lost.
+- CTRL.RESET reads 1 from the write until the datapath reset is complete: the bit drops at the first ``clk_reg`` edge that ends the clear's last cycle or a later one. The datapath's own reset, the clear, lasts 8 ``clk`` cycles. After it the pipes write their four zero planes. A write to CTRL.RESET while it reads 1 has no further effect. ``s_axi_aresetn`` during a datapath reset drops the request bit, so CTRL.RESET then reads 0, but a datapath reset that has started runs to its end and STATUS bit 8 stays set until it is complete. A write of 1 while a datapath reset is in progress and CTRL.RESET reads 0 joins that reset if the ``clk_reg`` edge that accepts it comes before the end of the clear's last cycle: it starts no second reset, and CTRL.RESET reads 1 until the reset is complete. One accepted later starts a new datapath reset.
 
 The release runs as follows, with cycles counted as above. Phase A has ``clk_reg`` high in cycle 1, phase B has it low. A 1 in the hold row means that the divider is held low at the end of that cycle.
 
