@@ -22,13 +22,14 @@ help:
 	@echo "make ci           what CI runs"
 	@echo "make vt-share     SLVT share of the placed levels (at most 28%)"
 	@echo "make scan-pipe    scan shift through every chain (scan-top, scan-faults)"
+	@echo "make scan-signoff scan shift through every chain of every signed level at its final stage"
 	@echo "make gds-top      both levels to GDS (final-pipe, views-pipe, gds-pipe on the way)"
 	@echo "make grid-drop-top  the top's grid-only IR drop at the floorplan"
 	@echo "make signoff      both levels to GDS, signoff at each level, then our own scripts"
 	@echo "make handoff      GDS, LEF, Liberty, netlists, SPEF, SDC and flat timing into build/handoff"
 	@echo "make eco-layout-pipe  the late change inserted into the final pipe database, with its views and GDS"
 	@echo "make eco-layout-top   the top on the ECO pipe, its database and timing at SS and FF (eco-gds-top)"
-	@echo "make signoff-eco  the late change at both levels, with its flat timing, pipe scan shift and eco-frozen-top"
+	@echo "make signoff-eco  the late change at both levels, with its flat timing, scan shift and eco-frozen-top"
 	@echo "make eco-frozen-top  the top on the ECO pipe equals the signed top's database (stand-in frozen check)"
 	@echo "make eco-bench    the late change's patches applied to a copy, function checks at both levels"
 
@@ -67,8 +68,9 @@ floorplan-check: place-pipe
 #    the top's run, which empties its folder at its start, so it waits for phase 4.
 # 3. The top on the ECO pipe alone: its run's Python process reaches 26 GB, and two starts beside
 #    the top's run were killed by the out-of-memory killer. Its level check reads the ECO pipe's run.
-# 4. The summed IR drop of the frozen design; flat timing, the scan shift and the summed IR drop
-#    of the late change, and the stand-in for its frozen check.
+# 4. The summed IR drop of the frozen design; flat timing and the summed IR drop of the late
+#    change, and the stand-in for its frozen check; the scan shift through every chain of the
+#    four levels at their final stage, and its fault run on the final top (scan-signoff).
 # A release run passes SIGNOFF_FLAGS=--release, so that each level is judged by the release bars.
 SIGNOFF_FLAGS ?=
 
@@ -77,7 +79,7 @@ signoff:
 	$(MAKE) -k -j2 gds-top signoff-pipe signoff-pipe-eco || status=1; \
 	IR_SUM=later $(MAKE) -k -j2 signoff-top signoff-scripts eco-layout-top eco-gds-top || status=1; \
 	$(MAKE) signoff-top-eco || status=1; \
-	$(MAKE) -k ir-sum flat-timing-eco scan-pipe-eco eco-frozen-top ir-sum-eco || status=1; \
+	$(MAKE) -k ir-sum flat-timing-eco scan-signoff eco-frozen-top ir-sum-eco || status=1; \
 	echo "signoff: wall time $$(( ($$(date +%s) - start) / 60 )) min"; \
 	exit $$status
 
@@ -93,7 +95,7 @@ signoff-eco:
 	@status=0; \
 	$(MAKE) -k -j2 signoff-pipe-eco eco-layout-top eco-gds-top || status=1; \
 	$(MAKE) signoff-top-eco || status=1; \
-	$(MAKE) -k flat-timing-eco scan-pipe-eco eco-frozen-top ir-sum-eco || status=1; \
+	$(MAKE) -k flat-timing-eco scan-pipe-eco scan-top-eco eco-frozen-top ir-sum-eco || status=1; \
 	exit $$status
 
 signoff-pipe-eco: eco-layout-pipe

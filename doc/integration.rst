@@ -241,36 +241,41 @@ Scan
 
 The block has 12 scan chains. Chains 0 to 3 are the top's own, and chains 4+2N and 5+2N are pipe N's two chains, which run from the pipe's ``scan_in`` to its ``scan_out`` through the top's wires. The chip shifts with ``scan_en`` and ``test_mode`` both high, with ``clk`` at 100 MHz. ``test_mode`` clocks the register domain from ``clk`` and opens every clock gate in the pipes. The top's clock gates, the reorder buffer's return gate and the distributor's twelve slot gates (6,664 flops), take ``scan_en`` as their test enable instead: they are open in shift, and in capture, with ``scan_en`` low, the flops behind them load only when the gate's functional enable is high. The divider register is left off the chains, because its output drives the register clock. In ``func`` both ``scan_en`` and ``test_mode`` must be low, ``scan_in`` is ignored and ``scan_out`` must not be sampled.
 
-.. list-table:: Chains of run t18 (scan shift simulation on its final netlist)
+.. list-table:: Chains of the design that is handed off, the top on the late change's pipe, and of the frozen design (``make scan-signoff`` on p18 and t19, built with the flow of commit 8ba5d87; runs, Release runs, Rebuild on a replaced machine)
    :header-rows: 1
 
    * - Chains
      - Level
-     - Flops
+     - Flops, handed off
+     - Flops, frozen
      - Inverting
    * - 0, 1, 2
      - top
+     - 2,611 each
      - 2,611 each
      - yes
    * - 3
      - top
      - 2,610
+     - 2,610
      - no
    * - 4, 6, 8, 10
      - pipes 0 to 3, first chain
      - 2,087 each
+     - 2,087 each
      - yes
    * - 5, 7, 9, 11
      - pipes 0 to 3, second chain
+     - 2,116 each
      - 2,086 each
      - no
 
-The top's chains are stitched again in every top build. Run t13 had the same lengths.
+The top's chains are stitched again in every top build; t13 and t18 had the same lengths. The late change adds 34 flops to each pipe's second chain and takes four out of it (section Late change).
 
 Late change
 -----------
 
-After first sign-off the pipe gets one ECO, and the chip sees it only on the tap buses. Taps whose points lie outside the volume's outer faces read as zero, and ``tap_interior`` follows a new rule, both from the bounds that already come with each tile's descriptor. Ports, pins, outline, latency, ``tap_valid`` and ``in_ready`` stay as they are, and so do the top's own netlist and layout. The interface note gives the behaviour in section Late change (ECO revision). The ECO stages are in place at both levels (``make eco-layout-pipe``, ``make eco-layout-top``). On p17 the late change's pipe (``ssb_pipe_eco``, its views named ``6_fix``) is signed off with SIGNOFF PASS; its pins, outline and abstract are those of the frozen pipe, and its tap clock pins lie within 19.1 ps of their mean at SS. The top on that pipe (``make eco-layout-top``, on t18) keeps the frozen top's cells and wires; timed alone on the ECO pipe's views it reads setup +6.1 ps at SS and +71.5 ps at FF, and hold misses only on ``rst_n``, as in the frozen top. Its whole sign-off run (``ssb_top_eco``) is SIGNOFF OPEN with 28 checks passed, its level check, DRC, LVS, routing, electrical, clocks and IR (1.856% VDD, 1.955% VSS) among them; open are slack, on ``rst_n`` alone, and the frozen check, which the sign-off command cannot run on a top that is the signed top's database byte for byte (``make eco-frozen-top`` stands in and passes).
+After first sign-off the pipe gets one ECO, and the chip sees it only on the tap buses. Taps whose points lie outside the volume's outer faces read as zero, and ``tap_interior`` follows a new rule, both from the bounds that already come with each tile's descriptor. Ports, pins, outline, latency, ``tap_valid`` and ``in_ready`` stay as they are, and so do the top's own netlist and layout. Each pipe's second scan chain changes length: the insertion stitches the new module's 34 flops into it and bridges four flops that the change leaves dead, so it holds 2,116 flops instead of 2,086 (section Scan). The interface note gives the behaviour in section Late change (ECO revision). The ECO stages are in place at both levels (``make eco-layout-pipe``, ``make eco-layout-top``). On p17 the late change's pipe (``ssb_pipe_eco``, its views named ``6_fix``) is signed off with SIGNOFF PASS; its pins, outline and abstract are those of the frozen pipe, and its tap clock pins lie within 19.1 ps of their mean at SS. The top on that pipe (``make eco-layout-top``, on t18) keeps the frozen top's cells and wires; timed alone on the ECO pipe's views it reads setup +6.1 ps at SS and +71.5 ps at FF, and hold misses only on ``rst_n``, as in the frozen top. Its whole sign-off run (``ssb_top_eco``) is SIGNOFF OPEN with 28 checks passed, its level check, DRC, LVS, routing, electrical, clocks and IR (1.856% VDD, 1.955% VSS) among them; open are slack, on ``rst_n`` alone, and the frozen check, which the sign-off command cannot run on a top that is the signed top's database byte for byte (``make eco-frozen-top`` stands in and passes).
 
 Hand-off views
 --------------

@@ -1,7 +1,7 @@
 Release runs
 ============
 
-A release judges each level by the release bars, under which nothing may be open: a row of ``signoff/pending`` no longer excuses a failed item. We ran ``signoff run --release`` once on each configuration, and ``make signoff`` from a clean checkout with an empty build folder.
+A release judges each level by the release bars, under which nothing may be open: a row of ``signoff/pending`` no longer excuses a failed item. ``signoff run --release`` was run once on each configuration, and ``make signoff`` from a clean checkout with an empty build folder.
 
 Release bars on the last builds
 -------------------------------
@@ -30,7 +30,7 @@ The release runs read the databases of p17 (pipe), t18 (top) and the late change
      - 7
      - 72 min 45 s, then killed
      - none printed: 24 checks passed before the out-of-memory killer ended it
-     - ``slack``: hold on ``rst_n`` in both modes at SS, TT and FF (row ``ssb_top:slack``)
+     - ``slack``: hold on ``rst_n`` in both modes at SS, TT and FF (row ``ssb_top:slack:hold/*``)
    * - ``ssb_top_eco`` (t18 on the late change's pipe)
      -
      -
@@ -132,13 +132,13 @@ Verdicts of release 1.0
      - nothing
    * - ``ssb_top``
      - SIGNOFF FAIL, 28 passed
-     - ``slack`` (``rst_n`` hold, row ``ssb_top:slack``), ``levels`` (row ``ssb_top:levels``)
+     - ``slack`` (``rst_n`` hold, row ``ssb_top:slack:hold/*``), ``levels`` (row ``ssb_top:levels:ssb_pipe``)
    * - ``ssb_top_eco``
      - SIGNOFF FAIL, 29 passed
-     - ``slack`` (``rst_n`` hold, row ``ssb_top_eco:slack``), ``frozen`` (``tool:`` row ``ssb_top_eco:frozen``; ``make eco-frozen-top`` stands in and passes)
+     - ``slack`` (``rst_n`` hold, row ``ssb_top_eco:slack:hold/*``), ``frozen`` (``tool:`` row ``ssb_top_eco:frozen``; ``make eco-frozen-top`` stands in and passes)
    * - our own scripts
      - 5 of 7 in phase 2 and 3 of 4 in phase 4
-     - flat timing on ``rst_n`` at SS (row ``flat_timing``) in both views; the IR sum of phase 2 for the ordering fault above
+     - flat timing on ``rst_n`` at SS (rows ``flat_timing:flat:hold/*/SS`` and ``flat_timing_eco:flat:hold/*/SS``) in both views; the IR sum of phase 2 for the ordering fault above
 
 The release is therefore not signed off. Without the release bars, the same misses are the rows of ``signoff/pending``, and the whole runs of record read SIGNOFF OPEN for ``ssb_pipe``, ``ssb_top`` and ``ssb_top_eco`` and SIGNOFF PASS for ``ssb_pipe_eco``.
 
@@ -175,3 +175,87 @@ Since these scripts are inputs of built stages, the stages from global route on 
      - the same log and a SPEF equal to the patched stage's, so the patch does not change the stage's result
 
 So the patch changes no result where its stages see the same input, and the top rebuilds t18 byte for byte with it. The pipe showed two effects that the patch does not cause: its global route once gave one net another number, and its ECO stage's second round does not repeat p17 from a detailed route whose SPEF equals p17's but whose database came from another global-route run. The clean release run did rebuild p17 byte for byte; what makes the second round depend on the database's history was not traced. The late change's stages were not run on this rebuilt pipe, since its final database is not p17's. These scratch copies were not kept.
+
+Rebuild on a replaced machine
+-----------------------------
+
+The build machine was replaced on 2026-12-29 and its build folder came back empty, so the cached databases of p17 and t18 were gone. ``make -k -j2 gds-top eco-layout-pipe`` at commit 8ba5d87 (the flow cleanup's scripts) rebuilt both levels and the late change's pipe from the RTL between 06:42 and 11:13 UTC (4 h 31 min), and ``make eco-layout-top eco-gds-top`` the top on the late change's pipe after it. The stages' times, in seconds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Stages
+     - Time (s)
+   * - pipe
+     - synthesis, floorplan, grid, placement, tree step, global route, detailed route, ECO stage, fix stage, final stage, three views, GDS
+     - 8, 7, 41, 90, 242, 1,614, 1,367, 2,047, 43, 55, 17/18/17, 29
+   * - late change's pipe
+     - insertion, fix stage, three views, GDS
+     - 3,765 and 1,111 (beside the top's detailed route and ECO stage), 17/16/18, 30
+   * - top
+     - synthesis, floorplan, grid, placement, tree step, global route, detailed route, ECO stage, fix stage, final stage, GDS
+     - 19, 6, 347, 291, 679, 756, 2,499, 4,079, 1,643, 191, 174
+   * - top on the late change's pipe
+     - database, timing at SS and FF, GDS
+     - 48, 107 and about 100, 195
+
+The pipe's ECO stage ended the first pass of its second round's incremental route with 595 violations, as the rebuild in section Flow cleanup did, where p17 had 596; it then routed clean. This build is therefore a new pipe, p18, and the top on it a new top, t19: its final database differs from t18's (SHA-256 0001f4c3dcf77f09 against 738a5811b014a4fe, both 997,971,585 bytes). The flow's figures of t19 are those of t18: setup +6.1 ps at SS and hold -15.6 ps on ``rst_n`` at SS after the fix stage (its fix stage found no pin over, routed clean, and read the same -164.2 ps of false hold with three corners loaded), and the top on the late change's pipe reads setup +6.1 ps at SS and +71.5 ps at FF and hold -15.7 ps and -16.2 ps, as recorded for t18. The insertion of the late change stitched 34 flops between ``group_row[4]`` and ``group_row[5]`` of the second chain, bridged four dead flops and removed 177 dead cells (1,481 cells added, 2,418 nets changed), as on p17.
+
+Sign-off runs on the rebuild, with the pending rows narrowed to the items that they name (``ssb_top:slack:hold/*``, ``ssb_top_eco:slack:hold/*``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Wall time
+     - Result
+   * - ``signoff run -j 4 signoff/ssb_pipe.toml --only slack,electrical`` on p18
+     - 1 min 47 s
+     - both pass, 36 of 36 and 13 of 13 items; setup +21.0 ps, hold +5.3 ps (``setup_slack_ns=0.021047 hold_slack_ns=0.005255``, p17's figures to the digit)
+   * - ``signoff run -j 12 signoff/ssb_top.toml --only slack`` on t19
+     - 26 min
+     - ``OPEN slack 30 of 36 items passed``: the six hold items fail, each on ``rst_n`` to ``reset_west$_DFF_P_/D`` alone (1 of 21,785 endpoints), by 15.7, 16.4 and 16.2 ps in func and 18.4, 16.8 and 15.9 ps in shift at SS, TT and FF, each marked open under the row; every setup, output and other item passes (setup +6.1 ps). ``SIGNOFF PARTIAL``, as for any run of a part of the checks
+   * - ``signoff run -j 12 signoff/ssb_top_eco.toml --only slack`` on t19 with the late change's pipe
+     - 27 min
+     - ``OPEN slack 30 of 36 items passed``, the same six hold items on ``rst_n`` alone with the same figures, each open under its row; setup +6.1 ps
+   * - ``signoff run -j 4 signoff/ssb_pipe.toml`` on p18, whole run, beside the next one
+     - 29 min 42 s
+     - ``SIGNOFF OPEN ssb_pipe (not signed off): 28 passed; open: mutants``, control 13 of 20 as for p17; record 15 of 15 within 2% of p17's figures, which it equals to the recorded digits (``runs/excerpts/p18_signoff.txt``)
+   * - ``signoff run -j 4 signoff/ssb_pipe_eco.toml`` on the late change on p18, whole run
+     - 32 min 25 s
+     - ``SIGNOFF PASS ssb_pipe_eco: 30 passed``; setup +14.1 ps (0.014134 ns against 0.014116 ns on p17), hold +5.2 ps, record 15 of 15 (``runs/excerpts/p18_eco_signoff.txt``)
+
+With the rows narrowed, a miss of any other slack item (setup, or hold on another path) would read as a failure of the check and no longer as open. The excerpts are in ``runs/excerpts/t19_slack.txt`` and ``t19_eco_slack.txt``.
+
+``make scan-signoff eco-frozen-top`` then ran the scan shift simulation through every chain of the four levels at their final stage, 7 min 41 s in all (each run's wall time includes building its bench):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Level and databases
+     - Chains (flops)
+     - Result
+   * - ``scan-pipe-final``
+     - p18 alone, final stage
+     - 2,087 inverting, 2,086 non-inverting
+     - SCAN PASS, 27 s
+   * - ``scan-top-final``
+     - t19 at its final stage, p18's final database in all four instances
+     - 0 to 2: 2,611 each, inverting; 3: 2,610, non-inverting; 4, 6, 8, 10: 2,087, inverting; 5, 7, 9, 11: 2,086, non-inverting
+     - SCAN PASS, 127 s
+   * - ``scan-pipe-eco``
+     - the late change's pipe, fix stage
+     - 2,087 inverting, 2,116 non-inverting
+     - SCAN PASS, 29 s
+   * - ``scan-top-eco``
+     - the top on the late change's pipe, that pipe's database in all four instances
+     - 0 to 3 as t19; 4, 6, 8, 10: 2,087; 5, 7, 9, 11: 2,116, non-inverting
+     - SCAN PASS, 125 s
+   * - ``scan-faults-final``
+     - t19 with chain 2 broken at stage 1000 (one flop bypassed)
+     - as ``scan-top-final``
+     - ``SCAN FAIL: 1 of 12 chains``, chain 2 alone (1,393 of 2,739 bits wrong), so the target passes: ``scan: fault in chain 2 caught``
+
+``make eco-frozen-top`` passed: the top on the late change's pipe equals t19's database byte for byte (sha256 0001f4c3dcf77f09). The chain lengths equal those of t18 and of the late change on p17.

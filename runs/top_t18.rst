@@ -350,7 +350,7 @@ At SS the window's sum reaches at most 5.7 ps (D from ``wire1106``), not the 10.
 Open after this run
 -------------------
 
-- ``rst_n`` hold at the top (rows ``ssb_top:slack``, ``flat_timing``, ``ssb_top_eco:slack``), as above.
+- ``rst_n`` hold at the top (rows ``ssb_top:slack:hold/*``, ``flat_timing:flat:hold/*/SS``, ``ssb_top_eco:slack:hold/*``), as above.
 - The top's level check, while the pipe's own run stays open on its control mutants.
 - The frozen check of ``ssb_top_eco`` (row ``ssb_top_eco:frozen``, a ``tool:`` row), with ``make eco-frozen-top`` standing in.
 - The ECO stage still names its register-clock delay nets after their buffers; the fix stage renames them. ``flow/fix.tcl`` repeats the locking legalization of ``flow/eco.tcl`` and ``flow/eco_insert.tcl`` (the ``duplicates`` tool lists both pairs); merging them would change the inputs of built stages and was left for the next build of both levels.

@@ -38,7 +38,9 @@ RTL freeze is declared at commit 5a6cfb2, with the outlines below (the plan, sec
 
 ## Status
 
-The design is not signed off. The last whole sign-off runs are p17 (pipe, SIGNOFF OPEN with only its control mutants open), t18 (top, SIGNOFF OPEN: 27 checks pass, electrical, clocks, parasitics, IR, DRC and LVS among them; open are hold on `rst_n` alone and the level check, which waits for the pipe), `ssb_pipe_eco` (the late change's pipe, **SIGNOFF PASS**, 29 checks) and `ssb_top_eco` (the top on the late change's pipe, SIGNOFF OPEN: 28 checks pass, its level check among them; open are hold on `rst_n` alone and the frozen check, which the command cannot run here). `runs/signoff.csv` holds the figures of these runs. Every miss is listed in `signoff/pending` with its figure.
+The design is not signed off. The last whole sign-off runs are p17 (pipe, SIGNOFF OPEN with only its control mutants open), t18 (top, SIGNOFF OPEN: 27 checks pass, electrical, clocks, parasitics, IR, DRC and LVS among them; open are hold on `rst_n` alone and the level check, which waits for the pipe), `ssb_pipe_eco` (the late change's pipe, **SIGNOFF PASS**, 29 checks) and `ssb_top_eco` (the top on the late change's pipe, SIGNOFF OPEN: 28 checks pass, its level check among them; open are hold on `rst_n` alone and the frozen check, which the command cannot run here). `runs/signoff.csv` holds the figures of these runs. Every miss is listed in `signoff/pending` with its figure, each row keyed on the items that it excuses.
+
+The build machine was replaced on 2026-12-29, and the checkout at commit 8ba5d87's flow built p18 and t19 from an empty build folder: the pipe's ECO stage routed a few nets differently from p17 (Open), so DEF, SPEF, GDS and views differ from p17's and t18's. p18's whole sign-off run reads SIGNOFF OPEN on its control mutants alone and the late change on it SIGNOFF PASS, both with p17's figures; `signoff run --only slack` on t19 and on the top on the late change's pipe reads OPEN with 30 of 36 items passed, the six hold items on `rst_n` alone at t18's figures; and every scan chain of the four levels passes (runs, Release runs, Rebuild on a replaced machine). The figures in the table are p17's and t18's as recorded.
 
 Release 1.0 (git tag `v1.0`) goes out with these misses and is not signed off. Its databases are those of `make signoff SIGNOFF_FLAGS=--release` from a clean checkout with an empty build folder at commit c8bc237 (runs, Release runs), which rebuilt p17, t18 and the late change byte for byte in their netlists, DEF, GDS and views and read the same figures. Under the release bars, where a pending row excuses nothing, its verdicts are: `ssb_pipe` SIGNOFF FAIL (28 passed; mutants), `ssb_pipe_eco` **SIGNOFF PASS** (30 passed), `ssb_top` SIGNOFF FAIL (28 passed; slack on `rst_n`, levels), `ssb_top_eco` SIGNOFF FAIL (29 passed; slack on `rst_n`, and the frozen check of the `tool:` row). It took 9 h 21 min in two parts. The commits after c8bc237 change records, documents, the order of `make signoff`'s IR sum, and the flow cleanup below, which rebuilt the top from global route to its final database equal to t18's (runs, Release runs, Flow cleanup).
 
@@ -59,26 +61,26 @@ Closed:
 - The return gate's 90 ps from the tree step to sign-off in t13 is traced (76 ps in its long branch from the clock port) and the early gate lead is gone. In t15 the gate's registers sat 0.6 ps from the mean at the tree step.
 - The pipe's mutant survivor 105 replayed: the difference stays on a line-lane clock gate and reaches no port or macro pin (runs, Pipe mutants).
 - The late change as patches in `eco/` (one new module, `ssb_tap_mask`, the model's zero and interior rules, two ECO bench runs), reviewed before it was written (findings L1 to L3). `make eco-bench` passes lock, design, bench, coverage and mutants at both levels.
-- The late change's layout stages: `make eco-layout-pipe` inserts `ssb_tap_mask` into the final pipe database, `make eco-layout-top` checks the ECO pipe's abstract against the frozen pipe's (size, pins, obstruction layers) and times the top on the ECO pipe's views at SS and FF, `make eco-gds-top` streams the top with the ECO pipe, and `make signoff` ends with `signoff-eco` (both ECO configurations, flat timing and the scan shift on the ECO'd pipe). On t13 with p14's ECO the top read the frozen top's figures at SS and FF with the same endpoints, and the ECO'd pipe's scan shift passed.
+- The late change's layout stages: `make eco-layout-pipe` inserts `ssb_tap_mask` into the final pipe database, `make eco-layout-top` checks the ECO pipe's abstract against the frozen pipe's (size, pins, obstruction layers) and times the top on the ECO pipe's views at SS and FF, `make eco-gds-top` streams the top with the ECO pipe, and `make signoff` runs both ECO configurations, the late change's flat timing and the scan shift through the top on the ECO'd pipe. On t13 with p14's ECO the top read the frozen top's figures at SS and FF with the same endpoints, and the ECO'd pipe's scan shift passed.
 - The late change's pipe on p17 is signed off: `ssb_pipe_eco` is SIGNOFF PASS with 29 checks (frozen outline, pins and placement, slack, electrical, clocks, DRC, LVS, IR, mutants), after the fix stage split its tap clock leaf (61.3 ps to at most 49.1 ps of slew at TT).
 - Top slew, clocks and parasitics (t18): no logic pin over 320 ps and no clock pin over 60 ps at TT (worst 49.2 ps), port registers within 27.9 ps of their mean, and every net extracted, in its whole sign-off run.
 - The whole sign-off run of the top on the late change's pipe (`ssb_top_eco`, run alone, 2 h 6 min): 28 checks pass, its level check among them, since the late change's pipe is signed off; open are `rst_n` and the frozen check (see Open).
 - Release runs (runs, Release runs): `signoff run --release` on each configuration, and `make signoff SIGNOFF_FLAGS=--release` from a clean checkout with an empty build folder to its end, with each level's verdict and the wall time.
 - Hand-off targets `make handoff` and `make handoff-eco`, and the integration notes (doc, Integration notes). `make handoff` ran on p17 and t18 (42 files, the flat report with its two `rst_n` misses among them), and `make handoff handoff-eco` on the clean release run's databases (42 and 69 files, 12 minutes).
 - Flow cleanup: every incremental global route in `flow/route.tcl`, `flow/eco.tcl` and `flow/fix.tcl` names its congestion report in the build folder, so no file with a name of random bytes lands in the checkout's root any more, and the ECO and fix stages share one state report, placement record, legalization and changed-net list (`flow/reroute.tcl`) instead of copies. Rebuilt from global route at the same thread counts, the top's routed, ECO and fix SPEF and its final DEF, netlist and SPEF equal t18's; the pipe's global routes with and without the named report give p17's route guides, and its ECO stage gives the same result with the old and the new scripts on one input (runs, Release runs, Flow cleanup).
-- Our own checks beside the command (`make signoff-scripts`, each seen to fail on a bad input with `make signoff-scripts-faults`), and the scan shift simulation on the final netlists.
+- Our own checks beside the command (`make signoff-scripts`, each seen to fail on a bad input with `make signoff-scripts-faults`), and the scan shift simulation through every chain of the four signed levels at their final stage (`make scan-signoff`, phase 4 of `make signoff`). On the rebuild p18 and t19 every chain delivers its pattern: the top's chains 0 to 2 of 2,611 flops and 3 of 2,610, the pipes' chains of 2,087 and 2,086 flops as reached from the top's ports, and 2,087 and 2,116 on the late change's pipe, alone and in all four instances; with one flop of chain 2 bypassed the run fails on chain 2 alone (runs, Release runs, Rebuild on a replaced machine).
 
 Open:
 
-- The `rst_n` window (rows `ssb_top:slack`, `flat_timing`, `ssb_top_eco:slack`): t18's sign-off misses hold by 15.7 ps at SS, 16.4 ps at TT and 16.2 ps at FF on `rst_n` into its capture register, and flat timing by 11.8 ps at SS. In the path report the port's reference register arrives at 487.8 ps (early) and the capture register at 545.3 ps (late) at SS, and the derates on those two clock paths take most of the 162 ps that the budgets and uncertainty leave. It needs L some 70 ps lower (near 450 ps at SS, from the derate ratio in runs, Top run t18). Three builds lowered L for it (t15, t16, t17: from 660 ps to about 545 ps); a study of the trunk found only a wider M6 wire to lower it further (239 ps instead of 323 ps at SS on global-route parasitics), which the flow's extraction does not credit, and a non-scan capture flop has no smaller setup and hold (runs, Pipe run p17 and top run t17, and Top run t18). A timing session of our own on t18's sign-off database read that register's setup at SS as +11.7 ps beside hold -20.3 ps (its reference register picked a little off sign-off's): the two add up to less than zero at SS, so no delay on the data path and no shift of the capture clock meets both there. A further timing study on t18's database (runs, Top run t18) set the tree step's 79.4 ps lag of the top's registers behind the pipes' to zero: the top alone then closes the window's sum at SS (+11.6 ps), but flat timing of the same change, whose budgets count from the mean over both levels, misses `rst_n` setup by 38.4 ps at SS, since the top's registers then sit some 80 ps ahead of the pipes'. The lag therefore stays, and the row needs a lower latency of the whole block at the same alignment: in t18 the pipes' registers sit near 533 ps at SS, about 205 ps inside the pipe and some 328 ps of trunk, against the plan's 200 ps for each. That takes a build of both levels, which has not been made. Two later studies on t18 and p17 found no shortcut: moving the capture register's clock to an earlier west stage and shortening its data path, timed in the SDC's sessions, raises the window's sum at SS to at most 5.7 ps, short of the 6.6 ps that the top's two modes and flat timing need, and clock gates cloned beside their registers did not lower the pipe's latency in three tree-step trials (runs, Top run t18).
+- The `rst_n` window (rows `ssb_top:slack:hold/*`, `ssb_top_eco:slack:hold/*`, `flat_timing:flat:hold/*/SS` and `flat_timing_eco:flat:hold/*/SS`, each keyed on the hold items that miss, so that the command reads any other miss of the slack check as a failure; the flat timing script fails on every failing session whatever the list says): t18's sign-off misses hold by 15.7 ps at SS, 16.4 ps at TT and 16.2 ps at FF on `rst_n` into its capture register, and flat timing by 11.8 ps at SS. In the path report the port's reference register arrives at 487.8 ps (early) and the capture register at 545.3 ps (late) at SS, and the derates on those two clock paths take most of the 162 ps that the budgets and uncertainty leave. It needs L some 70 ps lower (near 450 ps at SS, from the derate ratio in runs, Top run t18). Three builds lowered L for it (t15, t16, t17: from 660 ps to about 545 ps); a study of the trunk found only a wider M6 wire to lower it further (239 ps instead of 323 ps at SS on global-route parasitics), which the flow's extraction does not credit, and a non-scan capture flop has no smaller setup and hold (runs, Pipe run p17 and top run t17, and Top run t18). A timing session of our own on t18's sign-off database read that register's setup at SS as +11.7 ps beside hold -20.3 ps (its reference register picked a little off sign-off's): the two add up to less than zero at SS, so no delay on the data path and no shift of the capture clock meets both there. A further timing study on t18's database (runs, Top run t18) set the tree step's 79.4 ps lag of the top's registers behind the pipes' to zero: the top alone then closes the window's sum at SS (+11.6 ps), but flat timing of the same change, whose budgets count from the mean over both levels, misses `rst_n` setup by 38.4 ps at SS, since the top's registers then sit some 80 ps ahead of the pipes'. The lag therefore stays, and the row needs a lower latency of the whole block at the same alignment: in t18 the pipes' registers sit near 533 ps at SS, about 205 ps inside the pipe and some 328 ps of trunk, against the plan's 200 ps for each. That takes a build of both levels, which has not been made. Two later studies on t18 and p17 found no shortcut: moving the capture register's clock to an earlier west stage and shortening its data path, timed in the SDC's sessions, raises the window's sum at SS to at most 5.7 ps, short of the 6.6 ps that the top's two modes and flat timing need, and clock gates cloned beside their registers did not lower the pipe's latency in three tree-step trials (runs, Top run t18).
 - Flat timing of t18 fails 2 of 12 sessions, both on the `rst_n` window at SS (-11.8 ps in func, -11.2 ps in shift). Setup passes in every session (+4.4 ps at SS).
 - The frozen check of the top on the late change's pipe (row `ssb_top_eco:frozen`, reason `tool:`): the command stops it with `error run: frozen.start is the final layout itself`, because the ECO pipe's abstract equals the frozen pipe's and the top's database with it is the signed one byte for byte, as the plan asks. `make eco-frozen-top` (`tests/targets/eco_frozen.py`) stands in: it compares the two databases' SHA-256, passes on them and fails on a planted change (`make signoff-scripts-faults`). The run needs the machine to itself: its Python process reached 26 GB, and two starts beside t18's run were killed by the out-of-memory killer.
 - The ECO stage still gives its register-clock delay nets the names of their buffers, which the fix stage renames. Naming them in the ECO stage would change the built stages' nets, so it waits for the next build of both levels.
 - `flow/eco_insert.tcl` (the late change's insertion) keeps its own copies of the state report, placement record and legalization that `flow/reroute.tcl` now holds; its stage was not rebuilt with the shared ones, so they wait for its next build.
-- The pipe's ECO stage does not always repeat: from a detailed route whose SPEF equals p17's but whose database came from another global-route run, its second round's incremental route ended its first pass with 595 violations instead of p17's 596, and its SPEF, final DEF, GDS and timing views then differ from p17's (netlist and abstract equal), with the old script as with the new. The cause was not traced; such a build would need its own sign-off run.
+- The pipe's ECO stage does not always repeat: from a detailed route whose SPEF equals p17's but whose database came from another global-route run, its second round's incremental route ended its first pass with 595 violations instead of p17's 596, and its SPEF, final DEF, GDS and timing views then differ from p17's (netlist and abstract equal), with the old script as with the new. A build from an empty build folder at commit 8ba5d87 gave 595 again, so the checkout now builds p18 and t19 rather than p17 and t18; p18's whole sign-off run reads p17's figures (runs, Release runs, Rebuild on a replaced machine). The cause was not traced.
 - Clock nets route on M5 to M7 without a non-default rule: with double spacing on every clock net, global route stopped with `STA-0341` in t14.
 - Pipe mutants: 13 of 20 control mutants caught (bar 14); the survivors are equivalent under the interface rules in a scratch formal run.
-- The frozen top's level check (`ssb_top:levels`) stays open while the frozen pipe is not signed off; the top on the late change's pipe passes its level check.
+- The frozen top's level check (row `ssb_top:levels:ssb_pipe`) stays open while the frozen pipe is not signed off; the top on the late change's pipe passes its level check.
 - Release 1.0 is not signed off (see Status): with the release bars the frozen pipe fails on its control mutants, both tops on `rst_n` hold, the frozen top on its level check and the top on the late change's pipe on the frozen check that the command cannot run here. Our own scripts in that run failed flat timing on `rst_n` in both views and, in phase 2, the summed IR drop, which read the top's report while the top's run had emptied it; run after the top's run it passes (2.271% VDD, 2.456% VSS), and `make signoff` now runs it in phase 4.
 - `make signoff` takes longer than the five hours that the target allows: the clean run at c8bc237 took 5 h 21 min and 4 h 0 min (9 h 21 min, 8 h 53 min without the pipe runs that its second part repeated). Its longest chain is the pipe's build (1 h 25 min), the top's build after it (3 h 27 min: ECO stage 69 min, detailed route 48 min, fix stage 32 min), the top's release run (1 h 51 min on 12 threads) and the run of the top on the late change's pipe (1 h 36 min alone). The two top runs cannot share this machine's 47 GB (two starts side by side were killed by the out-of-memory killer), so a five-hour run needs a shorter top build; none was tried.
 - Where the row alignment changes between rows, a pipe can miss a few cycles of input, and keeps at least 0.99 points a cycle over a job: the lowest rate of a job over 1,024 bench runs with every residue of ROW_PITCH, 16 plane-pitch and 16 base offsets modulo 64 bytes and returns within 297 cycles was 0.9931 (`runs/rate_sweep/run.sh`; runs, Input rate over row alignments). The interface note states one point a cycle for pitches that are multiples of 64 bytes.
@@ -97,7 +99,7 @@ The project needs these tools, as installed on the build machine:
 
 CI runs `.ci/run`, which checks the tools and runs `make ci`. That is signoff's lock, design, bench, coverage and mutants checks at both levels, the four-state check, the pipe through global placement with the floorplan check, its scan shift simulation and SLVT share, and `signoff run --early` on the placed pipe and the synthesized top. Its last line is `N passed, N failed`.
 
-Outside CI, `make signoff` builds both levels from the checkout to GDS and runs in four phases: once the pipe is built, `signoff run` on the pipe and the late change's pipe (insertion, fix stage, views and its run) one at a time beside the top's build (`make -j2`); then `signoff run` on the top beside our own scripts (`make signoff-scripts`: flat timing across both levels, the top's outline, the floorplan checks and the SLVT share on the final databases) and the top's database on the ECO pipe; then `signoff run` on the top on the ECO pipe alone; and last the IR drop summed over both levels from the two runs' reports (`make ir-sum`), the late change's flat timing, its pipe's scan shift, its summed IR drop (`make ir-sum-eco`) and `make eco-frozen-top`. `make signoff SIGNOFF_FLAGS=--release` judges each level by the release bars. `make signoff-scripts-faults` and `make gds-faults` feed those scripts and the GDS step bad inputs, each of which must fail. `make eco-bench` runs the function checks on the late change's patched copy, and `make handoff` writes the hand-off views into `build/handoff`. From a clean checkout it took 9 h 21 min at commit c8bc237 (runs, Release runs). A build of both levels from an empty build folder took 4 h 1 min for p14 and t13 (`make -j2 gds-top`, detailed routing on 12 threads and the other stages on 4), and the top's whole sign-off run some 95 minutes (t13), 2 h 8 min for t16 with flat timing and CI beside it.
+Outside CI, `make signoff` builds both levels from the checkout to GDS and runs in four phases: once the pipe is built, `signoff run` on the pipe and the late change's pipe (insertion, fix stage, views and its run) one at a time beside the top's build (`make -j2`); then `signoff run` on the top beside our own scripts (`make signoff-scripts`: flat timing across both levels, the top's outline, the floorplan checks and the SLVT share on the final databases) and the top's database on the ECO pipe; then `signoff run` on the top on the ECO pipe alone; and last the IR drop summed over both levels from the two runs' reports (`make ir-sum`), the late change's flat timing, its summed IR drop (`make ir-sum-eco`), `make eco-frozen-top`, and the scan shift simulation through every chain of the four signed levels at their final stage (`make scan-signoff`: the frozen pipe alone, the frozen top with the frozen pipe's database in all four instances, the late change's pipe alone, and the top on the late change's pipe with that pipe's database in all four instances, each failing on any chain that does not deliver its pattern, and a fault run that breaks one of the final top's chains and must fail on it alone). `make signoff SIGNOFF_FLAGS=--release` judges each level by the release bars. `make signoff-scripts-faults` and `make gds-faults` feed those scripts and the GDS step bad inputs, each of which must fail. `make eco-bench` runs the function checks on the late change's patched copy, and `make handoff` writes the hand-off views into `build/handoff`. From a clean checkout it took 9 h 21 min at commit c8bc237 (runs, Release runs). A build of both levels from an empty build folder took 4 h 1 min for p14 and t13 (`make -j2 gds-top`, detailed routing on 12 threads and the other stages on 4), and the top's whole sign-off run some 95 minutes (t13), 2 h 8 min for t16 with flat timing and CI beside it.
 
 ## Layout of the repository
 
