@@ -1,14 +1,14 @@
 Protocol model of the NoC read path
 ===================================
 
-The top level fetches every beat of a tile with a tagged read on the memory NoC. The request generator (``ssb_reqgen``) gives each pipe a ring of 64 tags, the NoC returns the reads in any order, and the reorder buffer (``ssb_rob``) puts them back into request order before the distributor (``ssb_distributor``) hands them to the pipes. Ordering, tag reuse and the two resets are the hazards of this path, so we check its protocol with Murphi models. Two models live in ``model/``, and ``make model`` runs them with rumur (Debian package ``rumur``, v2025.02.02).
+The top level fetches every beat of a tile with a tagged read on the memory NoC. The request generator (``ssb_reqgen``) gives each pipe a ring of 64 tags, the NoC returns the reads in any order, and the reorder buffer (``ssb_rob``) puts them back into request order before the distributor (``ssb_distributor``) hands them to the pipes. Ordering, tag reuse and the two resets are the hazards of this path, so its protocol is checked with Murphi models. Two models live in ``model/``, and ``make model`` runs them with rumur (Debian package ``rumur``, v2025.02.02).
 
 Protocol as modeled
 -------------------
 
 Normal operation:
 
-- Pipe p owns tags {p, index} with index 0 to 63, used in ring order. A tag is in use from the cycle its request is first presented until its release is scheduled. A pipe presents a request only while fewer than 64 of its tags are in use.
+- Pipe p owns tags {p, index} with index 0 to 63, used in ring order. A tag is in use from the cycle its request is issued until its release is scheduled; the models take the issue and the first presentation as one event. A pipe presents a request only while fewer than 64 of its tags are in use.
 - One request is presented at a time, with valid, address and tag held until the NoC takes it. The pipes share the channel round robin.
 - The NoC returns each request exactly once, in any order and after any latency, and holds a presented response until ``noc_rsp_ready`` takes it.
 - A return is held in a register at the port for one cycle. In the next cycle its tag is looked up, and the beat is written at its tag in the single-port SRAM, which sets the tag's returned flag.
@@ -107,7 +107,7 @@ Rules for the specification
 
 The protocol left these points open, and the models settle them. The interface specification must state each one.
 
-1. A tag is in use from the cycle its request is first presented, not from its handshake. It is outstanding from the handshake until its return.
+1. A tag is in use from the cycle its request is issued (the models take that as the cycle it is first presented), not from its handshake. It is outstanding from the handshake until its return.
 2. During the drain of ``CTRL.RESET`` no release is scheduled. A release scheduled before the write completes its read, and returns taken during the drain set their flag and may drop their data.
 3. The datapath clear waits for three things: the handshake of a request presented before the write, the return and the SRAM write of every outstanding tag, and the read of a release already scheduled. A return in the port register keeps its tag outstanding until the end of its write, so waiting for the outstanding tags covers it. The clear does not wait for releases, because releases have stopped and a returned beat would otherwise hold the drain forever (fault 5 below).
 4. ``noc_rsp_ready`` stays high through the drain, apart from the cycle before the read of a release that was already scheduled, and is low only during the clear itself.
@@ -196,14 +196,14 @@ The run with ``MODEL_FAULT=2`` fails only the pipeline model, with ``Assertion f
 What the models leave out
 -------------------------
 
-- Sizes. We check two pipes with three tags a ring (two in the duplicate run) and one pipe in the pipeline model. The message model's buffer is two beats, not three, because three took 183 s for 11.2 million states, too close to the five-minute limit. A deeper buffer only lets a release wait less.
+- Sizes. The models check two pipes with three tags a ring (two in the duplicate run) and one pipe in the pipeline model. The message model's buffer is two beats, not three, because three took 183 s for 11.2 million states, too close to the five-minute limit. A deeper buffer only lets a release wait less.
 - Addresses, the beats that a row touches, the unpacking of points and the dropping of points outside a row. The distributor is a queue of whole beats.
 - Descriptors and their queues. Requests go out whenever the ring allows, which covers every pattern a descriptor queue can give.
 - The value of the stray counter, and ``EVENTS``. A dropped response is checked only for having no effect.
 - The register domain. ``CTRL.RESET`` arrives as one event in the ``clk`` domain, and its crossing from ``clk_reg`` is a matter for the testbench.
 - Reset lengths and the reset pipeline. Each reset is one event, and the pipeline model applies ``rst_n`` in one cycle.
 - Throughput, latency bounds and fairness among pipes.
-- In the pipeline model, the request channel handshake (a request reaches the NoC in its own cycle), other pipes sharing the SRAM, and an illegal NoC.
+- In the pipeline model, the request channel's handshake, request register and skid (a request is issued, presented and taken by the NoC in one cycle), other pipes sharing the SRAM, and an illegal NoC.
 - In the message model, cycle timing. A return is taken and written as one event, and a tag is freed at the release read, not at the schedule, because at this level nothing would keep the tag's next return from being written before the read. The pipeline model covers the earlier free with its timing (rule 12).
 
 Results
