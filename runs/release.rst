@@ -259,3 +259,5 @@ With the rows narrowed, a miss of any other slack item (setup, or hold on anothe
      - ``SCAN FAIL: 1 of 12 chains``, chain 2 alone (1,393 of 2,739 bits wrong), so the target passes: ``scan: fault in chain 2 caught``
 
 ``make eco-frozen-top`` passed: the top on the late change's pipe equals t19's database byte for byte (sha256 0001f4c3dcf77f09). The chain lengths equal those of t18 and of the late change on p17.
+
+The ``tool:`` row was tried again on this build: ``signoff run -j 2 signoff/ssb_top_eco.toml --only frozen`` stopped after 66 s with the same ``error run: frozen.start is the final layout itself``, so the row ``ssb_top_eco:frozen`` stays.

@@ -82,7 +82,7 @@ Open:
 - Pipe mutants: 13 of 20 control mutants caught (bar 14); the survivors are equivalent under the interface rules in a scratch formal run.
 - The frozen top's level check (row `ssb_top:levels:ssb_pipe`) stays open while the frozen pipe is not signed off; the top on the late change's pipe passes its level check.
 - Release 1.0 is not signed off (see Status): with the release bars the frozen pipe fails on its control mutants, both tops on `rst_n` hold, the frozen top on its level check and the top on the late change's pipe on the frozen check that the command cannot run here. Our own scripts in that run failed flat timing on `rst_n` in both views and, in phase 2, the summed IR drop, which read the top's report while the top's run had emptied it; run after the top's run it passes (2.271% VDD, 2.456% VSS), and `make signoff` now runs it in phase 4.
-- `make signoff` takes longer than the five hours that the target allows: the clean run at c8bc237 took 5 h 21 min and 4 h 0 min (9 h 21 min, 8 h 53 min without the pipe runs that its second part repeated). Its longest chain is the pipe's build (1 h 25 min), the top's build after it (3 h 27 min: ECO stage 69 min, detailed route 48 min, fix stage 32 min), the top's release run (1 h 51 min on 12 threads) and the run of the top on the late change's pipe (1 h 36 min alone). The two top runs cannot share this machine's 47 GB (two starts side by side were killed by the out-of-memory killer), so a five-hour run needs a shorter top build; none was tried.
+- `make signoff` takes longer than the five hours that the target allows: the clean run at c8bc237 took 5 h 21 min and 4 h 0 min (9 h 21 min, 8 h 53 min without the pipe runs that its second part repeated). Its longest chain is the pipe's build (1 h 25 min), the top's build after it (3 h 27 min: ECO stage 69 min, detailed route 48 min, fix stage 32 min), the top's release run (1 h 51 min on 12 threads) and the run of the top on the late change's pipe (1 h 36 min alone). The two top runs cannot share this machine's 47 GB (two starts side by side were killed by the out-of-memory killer), so a five-hour run needs a shorter top build; none was tried. Phase 4 now also runs `make scan-signoff`, which took 7 min 41 s with `make eco-frozen-top` on p18 and t19.
 - Where the row alignment changes between rows, a pipe can miss a few cycles of input, and keeps at least 0.99 points a cycle over a job: the lowest rate of a job over 1,024 bench runs with every residue of ROW_PITCH, 16 plane-pitch and 16 base offsets modulo 64 bytes and returns within 297 cycles was 0.9931 (`runs/rate_sweep/run.sh`; runs, Input rate over row alignments). The interface note states one point a cycle for pitches that are multiples of 64 bytes.
 
 ## Tools
