@@ -228,6 +228,9 @@ Sign-off runs on the rebuild, with the pending rows narrowed to the items that t
    * - ``signoff run -j 12 signoff/ssb_top.toml`` on t19, whole run, after the pipe's, alone but for CI (13 min) in its first quarter hour
      - 2 h 1 min
      - ``SIGNOFF OPEN ssb_top (not signed off): 28 passed; open: slack, levels``: slack on the six ``rst_n`` hold items alone as above, levels because p18's run reads OPEN (row ``ssb_top:levels:ssb_pipe``); DRC, LVS, routing, electrical, clocks, parasitics, IR and record (15 of 15, t18's figures to the recorded digits) pass (``runs/excerpts/t19_signoff.txt``). ``python3 tests/targets/ir_sum.py`` on p18's and t19's reports: 2.271% VDD and 2.456% VSS, PASS, as for p17 and t18
+   * - ``signoff run -j 12 signoff/ssb_top_eco.toml`` on t19 with the late change's pipe of p18, whole run, alone
+     - 2 h 8 min
+     - ``SIGNOFF OPEN ssb_top_eco (not signed off): 29 passed; open: frozen, slack``: slack on the six ``rst_n`` hold items alone, frozen on the ``tool:`` row's error; its level check passes, since the late change's pipe is signed off, and DRC, LVS, routing, electrical, clocks, IR and record (15 of 15) pass (``runs/excerpts/t19_eco_signoff.txt``). ``make ir-sum-eco``: 2.277% VDD and 2.462% VSS, PASS, as on p17 and t18
 
 With the rows narrowed, a miss of any other slack item (setup, or hold on another path) would read as a failure of the check and no longer as open. The excerpts are in ``runs/excerpts/t19_slack.txt`` and ``t19_eco_slack.txt``.
 
