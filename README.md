@@ -40,7 +40,7 @@ RTL freeze is declared at commit 5a6cfb2, with the outlines below (the plan, sec
 
 The design is not signed off. The last whole sign-off runs are p17 (pipe, SIGNOFF OPEN with only its control mutants open), t18 (top, SIGNOFF OPEN: 27 checks pass, electrical, clocks, parasitics, IR, DRC and LVS among them; open are hold on `rst_n` alone and the level check, which waits for the pipe), `ssb_pipe_eco` (the late change's pipe, **SIGNOFF PASS**, 29 checks) and `ssb_top_eco` (the top on the late change's pipe, SIGNOFF OPEN: 28 checks pass, its level check among them; open are hold on `rst_n` alone and the frozen check, which the command cannot run here). `runs/signoff.csv` holds the figures of these runs. Every miss is listed in `signoff/pending` with its figure, each row keyed on the items that it excuses.
 
-The build machine was replaced on 2026-12-29, and the checkout at commit 8ba5d87's flow built p18 and t19 from an empty build folder: the pipe's ECO stage routed its second round differently from p17 (Open), so DEF, SPEF, GDS and views differ from p17's and t18's. p18's whole sign-off run reads SIGNOFF OPEN on its control mutants alone and the late change on it SIGNOFF PASS, both with p17's figures; t19's whole run reads SIGNOFF OPEN with 28 checks passed, open on slack (the six hold items on `rst_n` alone, at t18's figures) and on the level check, as t18's; the whole run of the top on the late change's pipe reads SIGNOFF OPEN with 29 checks passed, its level check among them, open on the same six slack items and on the frozen check of the `tool:` row; and every scan chain of the four levels passes (runs, Release runs, Rebuild on a replaced machine). The figures in the table are p17's and t18's as recorded; the record check of each of the four runs finds its 15 figures within 2% of them.
+The build machine was replaced on 2026-12-29, and the checkout at commit 8ba5d87's flow built p18 and t19 from an empty build folder: the pipe's ECO stage routed its second round differently from p17 (Open), as in an earlier rebuild whose DEF, SPEF, GDS and views then differed from p17's, and t19's database differs from t18's in its SHA-256. p18's whole sign-off run reads SIGNOFF OPEN on its control mutants alone and the late change on it SIGNOFF PASS, both with p17's figures; t19's whole run reads SIGNOFF OPEN with 28 checks passed, open on slack (the six hold items on `rst_n` alone, at t18's figures) and on the level check, as t18's; the whole run of the top on the late change's pipe reads SIGNOFF OPEN with 29 checks passed, its level check among them, open on the same six slack items and on the frozen check of the `tool:` row; and every scan chain of the four levels passes (runs, Release runs, Rebuild on a replaced machine). The figures in the table are p17's and t18's as recorded; the record check of each of the four runs finds its 15 figures within 2% of them.
 
 Release 1.0 (git tag `v1.0`) goes out with these misses and is not signed off. Its databases are those of `make signoff SIGNOFF_FLAGS=--release` from a clean checkout with an empty build folder at commit c8bc237 (runs, Release runs), which rebuilt p17, t18 and the late change byte for byte in their netlists, DEF, GDS and views and read the same figures. Under the release bars, where a pending row excuses nothing, its verdicts are: `ssb_pipe` SIGNOFF FAIL (28 passed; mutants), `ssb_pipe_eco` **SIGNOFF PASS** (30 passed), `ssb_top` SIGNOFF FAIL (28 passed; slack on `rst_n`, levels), `ssb_top_eco` SIGNOFF FAIL (29 passed; slack on `rst_n`, and the frozen check of the `tool:` row). It took 9 h 21 min in two parts. The commits after c8bc237 change records, documents, the order of `make signoff`'s IR sum, and the flow cleanup below, which rebuilt the top from global route to its final database equal to t18's (runs, Release runs, Flow cleanup).
 
