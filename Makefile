@@ -12,10 +12,11 @@ include tests/scan/scan.mk
 include tests/targets/targets.mk
 include eco/eco.mk
 
-.PHONY: help bench xcheck floorplan-check early vt-share signoff signoff-pipe signoff-top signoff-eco signoff-pipe-eco signoff-top-eco pictures ci
+.PHONY: help bench bench-faults xcheck floorplan-check early vt-share signoff signoff-pipe signoff-top signoff-eco signoff-pipe-eco signoff-top-eco pictures ci
 
 help:
 	@echo "make bench        signoff's design and bench checks at both levels"
+	@echo "make bench-faults the bench on copies of the RTL with planted faults, each of which it must catch"
 	@echo "make xcheck       four-state simulation after reset (Icarus)"
 	@echo "make model        Murphi models of the NoC read protocol (outside CI)"
 	@echo "make place-pipe   pipe through placement; see flow/flow.mk for every stage"
@@ -37,6 +38,10 @@ help:
 bench:
 	signoff run signoff/ssb_top.toml --only lock,design,bench,coverage,mutants
 	signoff run signoff/ssb_pipe.toml --only lock,design,bench,coverage,mutants
+
+# Each patch in tests/faults plants one fault; the bench check must fail with the lines it names.
+bench-faults:
+	bash tests/faults/run.sh
 
 xcheck:
 	bash tests/xcheck/run.sh

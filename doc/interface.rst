@@ -280,7 +280,7 @@ NoC read channel
 Registers
 ---------
 
-The register block is an AXI4-Lite slave with 32-bit data and a 12-bit byte address. It takes one write and one read at a time. ``s_axi_awready`` and ``s_axi_wready`` rise together, when both valids are high and no write response is pending. ``s_axi_bvalid`` rises at the ``clk_reg`` edge that accepts the write, and ``s_axi_rvalid`` at the one that accepts the read. ``bresp`` and ``rresp`` are always OKAY (0). An address that is not in the table reads zero and ignores writes. ``wstrb`` selects the bytes written.
+The register block is an AXI4-Lite slave with 32-bit data and a 12-bit byte address. It takes one write and one read at a time. ``s_axi_awready`` and ``s_axi_wready`` rise together, at the ``clk_reg`` edge that ends a cycle in which both valids are high and no write response is pending, and fall at the next edge, which accepts the write. AW and W may arrive in either order, and a write offered while ``s_axi_bvalid`` waits for ``s_axi_bready`` is accepted only after that response. ``s_axi_bvalid`` rises at the ``clk_reg`` edge that accepts the write, and ``s_axi_rvalid`` at the one that accepts the read. ``bresp`` and ``rresp`` are always OKAY (0). An address that is not in the table reads zero and ignores writes. ``wstrb`` selects the bytes written.
 
 .. list-table::
    :header-rows: 1

@@ -85,7 +85,7 @@
      if (job == measured[pipe]) begin
        if (index == 0) measure_first[pipe] = cycle;
        if (index == job.length() - PRIME_POINTS - 1) measure_last[pipe] = cycle;
-@@ -2002,6 +2073,151 @@
+@@ -2027,6 +2098,151 @@
        final_checks();
      endtask
  
@@ -237,7 +237,7 @@
    endclass
  
    // RUN
-@@ -2027,6 +2243,8 @@
+@@ -2052,6 +2268,8 @@
        "regs": cycle_limit = 130000;
        "model_release": cycle_limit = 50000;
        "model_resets": cycle_limit = 90000;
@@ -246,7 +246,7 @@
        default: cycle_limit = 1000;
      endcase
      software = new();
-@@ -2044,6 +2262,8 @@
+@@ -2069,6 +2287,8 @@
        "regs": software.run_regs();
        "model_release": software.run_model_release();
        "model_resets": software.run_model_resets();

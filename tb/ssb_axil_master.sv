@@ -35,6 +35,9 @@ module ssb_axil_master
     logic [3:0] strobe;
     int position;
     int generation;
+    int aw_delay;                   // clk_reg edges before awvalid rises
+    int w_delay;                    // clk_reg edges before wvalid rises
+    int b_delay;                    // clk_reg edges with bvalid high before bready rises
   } request_t;
 
   real drive_ns;
@@ -117,8 +120,17 @@ module ssb_axil_master
 
   // TRANSFERS
   task automatic write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe, output bit ok);
+    write_timed(address, data, strobe, 0, 0, 0, ok);
+  endtask
+
+  // AXI4-Lite lets a master raise awvalid and wvalid in either order, and hold
+  // bready low while bvalid is high. A write whose response is held offers the next
+  // queued write (with no delays of its own) during the hold, as a master may.
+  task automatic write_timed(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                             input int aw_delay, input int w_delay, input int b_delay, output bit ok);
     int position = ++writes_asked;
-    write_queue.push_back('{address: address, data: data, strobe: strobe, position: position, generation: generation});
+    write_queue.push_back('{address: address, data: data, strobe: strobe, position: position, generation: generation,
+                            aw_delay: aw_delay, w_delay: w_delay, b_delay: b_delay});
     wait (writes_done >= position);
     ok = write_ok[position];
     write_ok.delete(position);
@@ -126,7 +138,8 @@ module ssb_axil_master
 
   task automatic read(input logic [11:0] address, output logic [31:0] data, output bit ok);
     int position = ++reads_asked;
-    read_queue.push_back('{address: address, data: '0, strobe: '0, position: position, generation: generation});
+    read_queue.push_back('{address: address, data: '0, strobe: '0, position: position, generation: generation,
+                           aw_delay: 0, w_delay: 0, b_delay: 0});
     wait (reads_done >= position);
     ok = read_ok[position];
     data = read_data[position];
@@ -138,13 +151,14 @@ module ssb_axil_master
     bit address_done = 0;
     bit data_done = 0;
     int waited = 0;
+    int held = 0;
     ok = 0;
     s_axi_awaddr = request.address;
-    s_axi_awvalid = 1;
+    s_axi_awvalid = request.aw_delay == 0;
     s_axi_wdata = request.data;
     s_axi_wstrb = request.strobe;
-    s_axi_wvalid = 1;
-    s_axi_bready = 1;
+    s_axi_wvalid = request.w_delay == 0;
+    s_axi_bready = request.b_delay == 0;
     while (!(address_done && data_done)) begin
       next_edge();
       if (generation != request.generation) return;
@@ -157,12 +171,12 @@ module ssb_axil_master
         return;
       end
       #(drive_ns * 1.2);
-      if (address_done) s_axi_awvalid = 0;
-      if (data_done) s_axi_wvalid = 0;
+      s_axi_awvalid = !address_done && waited >= request.aw_delay;
+      s_axi_wvalid = !data_done && waited >= request.w_delay;
     end
     write_edge = cycle;
     waited = 0;
-    do begin
+    forever begin
       next_edge();
       if (generation != request.generation) return;
       if (++waited > WAIT_LIMIT) begin
@@ -170,7 +184,21 @@ module ssb_axil_master
         bus_reset();
         return;
       end
-    end while (!s_axi_bvalid);
+      if (s_axi_bvalid && s_axi_bready) break;
+      if (s_axi_bvalid) begin
+        held++;
+        #(drive_ns * 1.2);
+        if (held == 1 && write_queue.size() != 0 && write_queue[0].generation == generation &&
+            write_queue[0].aw_delay == 0 && write_queue[0].w_delay == 0) begin
+          s_axi_awaddr = write_queue[0].address;
+          s_axi_wdata = write_queue[0].data;
+          s_axi_wstrb = write_queue[0].strobe;
+          s_axi_awvalid = 1;
+          s_axi_wvalid = 1;
+        end
+        if (held >= request.b_delay) s_axi_bready = 1;
+      end
+    end
     if (s_axi_bresp != 2'b00) fail($sformatf("write of %03h answered with bresp %0d", request.address, s_axi_bresp));
     response_edge = cycle;
     #(drive_ns * 1.2);
@@ -295,6 +323,55 @@ module ssb_axil_master
                          s_axi_bvalid, s_axi_rvalid, low_run, bus_low_edges));
         end
       end
+    end
+  end
+
+  // WRITE CHANNEL AT THE PORTS
+  // The interface's register block: awready and wready rise together, at a
+  // clk_reg edge at which both valids are high and no write response is pending,
+  // and a write is taken only as AW and W together with no response pending.
+  // Checked at every clk_reg edge once a reset has acted, so that neither a
+  // random power-up state nor a master that offers AW or W alone can hide a ready
+  // that rises on its own.
+  bit write_checks_on;
+  int write_rule_misses[4];
+  bit last_ready;
+  bit last_awvalid;
+  bit last_wvalid;
+  bit last_bvalid;
+
+  initial write_checks_on = 0;
+
+  // Each rule shows its first three misses and counts the rest, so that a ready
+  // that rises on its own in every idle cycle leaves the other rules' lines in view.
+  function automatic void write_rule_miss(int rule, string message);
+    if (write_rule_misses[rule]++ < 3) fail(message);
+    else errors++;
+  endfunction
+
+  always @(posedge clk) begin
+    if (clk_reg_phase && powered_cycles > 2) begin
+      if (write_checks_on) begin
+        if (s_axi_awready !== s_axi_wready) begin
+          write_rule_miss(0, $sformatf("awready %0d and wready %0d differ", s_axi_awready, s_axi_wready));
+        end
+        if (s_axi_awready && !last_ready && !(last_awvalid && last_wvalid && !last_bvalid)) begin
+          write_rule_miss(1, $sformatf("write ready rose after a cycle with awvalid %0d wvalid %0d bvalid %0d",
+                         last_awvalid, last_wvalid, last_bvalid));
+        end
+        if ((s_axi_awvalid && s_axi_awready) || (s_axi_wvalid && s_axi_wready)) begin
+          if (!(s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready)) begin
+            write_rule_miss(2, $sformatf("write handshake of AW %0d and W %0d, not of both together",
+                           s_axi_awvalid && s_axi_awready, s_axi_wvalid && s_axi_wready));
+          end
+          if (s_axi_bvalid) write_rule_miss(3, "write taken while its previous response was pending");
+        end
+      end
+      if (bus_low_edges >= 2 || low_run >= 7 || (last_low_run >= 4 && high_run >= 1)) write_checks_on = 1;
+      last_ready = s_axi_awready;
+      last_awvalid = s_axi_awvalid;
+      last_wvalid = s_axi_wvalid;
+      last_bvalid = s_axi_bvalid;
     end
   end
 

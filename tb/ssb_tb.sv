@@ -522,6 +522,14 @@ module ssb_tb;
       axil.read(address, data, ok);
     endtask
 
+    // A write with awvalid, wvalid and bready timed as the master's write_timed says.
+    task reg_write_timed(logic [11:0] address, logic [31:0] data, int aw_delay, int w_delay, int b_delay);
+      bit ok;
+      axil.write_timed(address, data, 4'hF, aw_delay, w_delay, b_delay, ok);
+      if (!ok) fail($sformatf("write of %03h with AW after %0d, W after %0d and B held %0d edges did not complete",
+                              address, aw_delay, w_delay, b_delay));
+    endtask
+
     task reg_expect(logic [11:0] address, logic [31:0] wanted, logic [31:0] mask = 32'hFFFF_FFFF);
       logic [31:0] data;
       reg_read(address, data);
@@ -1649,6 +1657,23 @@ module ssb_tb;
       same_cycle(REG_ROW_PITCH, 32'h0012_3440, 32'h00AB_CDE0);
       same_cycle(REG_BOUNDS_Z, 32'h0010_0001, 32'h0200_0100);
       reg_write(REG_IRQ_ENABLE, 32'h0);
+
+      // AW before W, W before AW, and writes offered while a response is held
+      reg_write_timed(REG_ROW_PITCH, 32'h0012_3440, 0, 3, 0);
+      reg_expect(REG_ROW_PITCH, 32'h0012_3440);
+      reg_write_timed(REG_ROW_PITCH, 32'h00AB_CDE0, 2, 0, 0);
+      reg_expect(REG_ROW_PITCH, 32'h00AB_CDE0);
+      reg_write_timed(REG_ROW_PITCH, 32'h0000_0040, 1, 1, 3);
+      reg_expect(REG_ROW_PITCH, 32'h0000_0040);
+      fork
+        reg_write_timed(REG_IRQ_ENABLE, 32'h0000_0155, 0, 0, 4);
+        reg_write_timed(REG_BOUNDS_Z, 32'h0200_0100, 0, 0, 4);
+      join
+      reg_expect(REG_IRQ_ENABLE, 32'h0000_0155);
+      reg_expect(REG_BOUNDS_Z, 32'h0200_0100);
+      reg_write(REG_IRQ_ENABLE, 32'h0);
+      reg_write(REG_ROW_PITCH, 32'h0);
+      reg_write(REG_BOUNDS_Z, 32'h0);
 
       // rejected pushes
       noc.stall_requests = 1;

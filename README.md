@@ -69,6 +69,7 @@ Closed:
 - Hand-off targets `make handoff` and `make handoff-eco`, and the integration notes (doc, Integration notes). `make handoff` ran on p17 and t18 (42 files, the flat report with its two `rst_n` misses among them), and `make handoff handoff-eco` on the clean release run's databases (42 and 69 files, 12 minutes).
 - Flow cleanup: every incremental global route in `flow/route.tcl`, `flow/eco.tcl` and `flow/fix.tcl` names its congestion report in the build folder, so no file with a name of random bytes lands in the checkout's root any more, and the ECO and fix stages share one state report, placement record, legalization and changed-net list (`flow/reroute.tcl`) instead of copies. Rebuilt from global route at the same thread counts, the top's routed, ECO and fix SPEF and its final DEF, netlist and SPEF equal t18's; the pipe's global routes with and without the named report give p17's route guides, and its ECO stage gives the same result with the old and the new scripts on one input (runs, Release runs, Flow cleanup).
 - Our own checks beside the command (`make signoff-scripts`, each seen to fail on a bad input with `make signoff-scripts-faults`), and the scan shift simulation through every chain of the four signed levels at their final stage (`make scan-signoff`, phase 4 of `make signoff`). On the rebuild p18 and t19 every chain delivers its pattern: the top's chains 0 to 2 of 2,611 flops and 3 of 2,610, the pipes' chains of 2,087 and 2,086 flops as reached from the top's ports, and 2,087 and 2,116 on the late change's pipe, alone and in all four instances; with one flop of chain 2 bypassed the run fails on chain 2 alone (runs, Release runs, Rebuild on a replaced machine).
+- The register block's write channel at the ports of `ssb_top`: the bench's register-bus master checks at every `clk_reg` edge, once a reset has acted, that `s_axi_awready` and `s_axi_wready` are equal, rise only after a cycle with both valids high and no response pending, and take AW and W together with no response pending, and `test=regs` offers AW before W, W before AW, and writes while a response is held. `make bench-faults` (a CI step) plants four one-line faults of that channel in copies of the RTL, among them a ready that rises in every idle cycle, which the bench had let pass; the bench check fails on each with the lines that its patch names, and the script fails on a patch that plants no fault (runs, Bench faults).
 
 Open:
 
@@ -97,7 +98,7 @@ The project needs these tools, as installed on the build machine:
 
 ## Test command
 
-CI runs `.ci/run`, which checks the tools and runs `make ci`. That is signoff's lock, design, bench, coverage and mutants checks at both levels, the four-state check, the pipe through global placement with the floorplan check, its scan shift simulation and SLVT share, and `signoff run --early` on the placed pipe and the synthesized top. Its last line is `N passed, N failed`.
+CI runs `.ci/run`, which checks the tools and runs `make ci`. That is signoff's lock, design, bench, coverage and mutants checks at both levels, the bench on copies of the RTL with planted register-bus faults (`make bench-faults`), the four-state check, the pipe through global placement with the floorplan check, its scan shift simulation and SLVT share, and `signoff run --early` on the placed pipe and the synthesized top. Its last line is `N passed, N failed`.
 
 Outside CI, `make signoff` builds both levels from the checkout to GDS and runs in four phases: once the pipe is built, `signoff run` on the pipe and the late change's pipe (insertion, fix stage, views and its run) one at a time beside the top's build (`make -j2`); then `signoff run` on the top beside our own scripts (`make signoff-scripts`: flat timing across both levels, the top's outline, the floorplan checks and the SLVT share on the final databases) and the top's database on the ECO pipe; then `signoff run` on the top on the ECO pipe alone; and last the IR drop summed over both levels from the two runs' reports (`make ir-sum`), the late change's flat timing, its summed IR drop (`make ir-sum-eco`), `make eco-frozen-top`, and the scan shift simulation through every chain of the four signed levels at their final stage (`make scan-signoff`: the frozen pipe alone, the frozen top with the frozen pipe's database in all four instances, the late change's pipe alone, and the top on the late change's pipe with that pipe's database in all four instances, each failing on any chain that does not deliver its pattern, and a fault run that breaks one of the final top's chains and must fail on it alone). `make signoff SIGNOFF_FLAGS=--release` judges each level by the release bars. `make signoff-scripts-faults` and `make gds-faults` feed those scripts and the GDS step bad inputs, each of which must fail. `make eco-bench` runs the function checks on the late change's patched copy, and `make handoff` writes the hand-off views into `build/handoff`. From a clean checkout it took 9 h 21 min at commit c8bc237 (runs, Release runs). A build of both levels from an empty build folder took 4 h 1 min for p14 and t13 (`make -j2 gds-top`, detailed routing on 12 threads and the other stages on 4), and the top's whole sign-off run some 95 minutes (t13), 2 h 8 min for t16 with flat timing and CI beside it.
 
@@ -112,7 +113,7 @@ Outside CI, `make signoff` builds both levels from the checkout to GDS and runs 
 | `constraints/` | SDC by level and mode |
 | `flow/` | Yosys and OpenROAD scripts, one a stage, and `flow.mk` |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
-| `tests/` | the four-state check, the floorplan and scan checks, our own sign-off scripts, flat timing and the project's test cases |
+| `tests/` | the planted bench faults, the four-state check, the floorplan and scan checks, our own sign-off scripts, flat timing and the project's test cases |
 | `runs/` | the run table and a record of each run that decided something |
 | `eco/` | the late change as patches to the RTL, model and testbench, its design files and `eco.mk` |
 
