@@ -425,4 +425,4 @@ One row a run that reached a stage and was read. Slacks are at SS (0.63 V, 100 C
      - 42,853 at sign-off
      - 7,496 at sign-off
 
-The top's runs time each pipe through the pipe's SS timing view from run p5 (or the placed pipe of its day), so their slack leaves out paths inside the pipes. The commit column names the RTL of each run. The flow scripts of runs before 40a8f86 were working copies that were not committed in that form. The records are Pipe, first synthesis (p1), Pipe placement (p2 to p5), Pipe clock tree and routing (p6 to p9), Pipe routing to GDS (p10 to p12), Pipe grid and ECO stage (p13), Top placement (t1 to t3), Top clock tree (t4 to t10), Top run t11, Top grid drop (the grid-only drop at the floorplan) and Pipe run p14 and top run t12, Top run t13, Top run t14 (with the p15 trial), and Pipe run p15 and top run t15, Pipe run p16 and top run t16, Pipe run p17 and top run t17, and Top run t18 (with the top on the late change's pipe). Input rate over row alignments measures the input rate of a job where the row alignment changes. Release runs records the runs with the release bars, the run of ``make signoff`` from a clean checkout, and the rebuild of p18 and t19 on a replaced machine with its scan and slack runs. From p10 on, slacks are on extracted parasitics where the stage says so, and p12's are sign-off's. Runs t4 to t10 time the pipes through their final views of p11 or p12, and t11 through those of p13, t12 and t13 through those of p14, t15 through those of p15, t16 through those of p16, and t17 through those of p17. The flow's hold of t17 at FF (-165.6 ps at the ECO stage) and of t18's fix stage (-164.2 ps, SS, TT and FF loaded together) is the same false reading on crossings into the register clock. The pipe of p14 was built again from the checkout for t13 and gave the same sign-off figures. The flow's hold at FF in t12 reads paths into the register clock some 200 ps too pessimistic, because OpenSTA gives the divided clock the slow corner's latency up to its divider when both corners are loaded. Sign-off, one corner at a time, reads -2.7 ps. The ECO stage's column in t11 (-66.3 ps) is the register domain's 2 ns paths. The ``clk`` paths read -12.4 ps there.
+The top's runs time each pipe through the pipe's SS timing view from run p5 (or the placed pipe of its day), so their slack leaves out paths inside the pipes. The commit column names the RTL of each run. The flow scripts of runs before 40a8f86 were working copies that were not committed in that form. The records are Pipe, first synthesis (p1), Pipe placement (p2 to p5), Pipe clock tree and routing (p6 to p9), Pipe routing to GDS (p10 to p12), Pipe grid and ECO stage (p13), Top placement (t1 to t3), Top clock tree (t4 to t10), Top run t11, Top grid drop (the grid-only drop at the floorplan) and Pipe run p14 and top run t12, Top run t13, Top run t14 (with the p15 trial), and Pipe run p15 and top run t15, Pipe run p16 and top run t16, Pipe run p17 and top run t17, and Top run t18 (with the top on the late change's pipe). Input rate over row alignments measures the input rate of a job where the row alignment changes. Bench faults records the bench on planted faults of the register block's write channel. Release runs records the runs with the release bars, the run of ``make signoff`` from a clean checkout, and the rebuild of p18 and t19 on a replaced machine with its scan and slack runs. From p10 on, slacks are on extracted parasitics where the stage says so, and p12's are sign-off's. Runs t4 to t10 time the pipes through their final views of p11 or p12, and t11 through those of p13, t12 and t13 through those of p14, t15 through those of p15, t16 through those of p16, and t17 through those of p17. The flow's hold of t17 at FF (-165.6 ps at the ECO stage) and of t18's fix stage (-164.2 ps, SS, TT and FF loaded together) is the same false reading on crossings into the register clock. The pipe of p14 was built again from the checkout for t13 and gave the same sign-off figures. The flow's hold at FF in t12 reads paths into the register clock some 200 ps too pessimistic, because OpenSTA gives the divided clock the slow corner's latency up to its divider when both corners are loaded. Sign-off, one corner at a time, reads -2.7 ps. The ECO stage's column in t11 (-66.3 ps) is the register domain's 2 ns paths. The ``clk`` paths read -12.4 ps there.
