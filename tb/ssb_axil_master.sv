@@ -340,7 +340,10 @@ module ssb_axil_master
   bit last_wvalid;
   bit last_bvalid;
 
-  initial write_checks_on = 0;
+  initial begin
+    write_checks_on = 0;
+    foreach (write_rule_misses[rule]) write_rule_misses[rule] = 0;
+  end
 
   // Each rule shows its first three misses and counts the rest, so that a ready
   // that rises on its own in every idle cycle leaves the other rules' lines in view.
