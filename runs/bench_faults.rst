@@ -38,4 +38,4 @@ All four were caught, and again in ``.ci/run`` on a clean clone of 837d633 (step
 The unchanged design
 --------------------
 
-On the unchanged RTL at the same commit, ``signoff run signoff/ssb_top.toml --only lock,design,bench,coverage,mutants``: every check passed; bench 15 of 15 items, coverage 3 of 3, mutants 29 of 30 and 19 of 20 in control. The two survivors are in the distributor (general 23: ``take`` stuck at 1 in ``end else if (take)``, the skid register's load; control 93: ``active`` stuck at 1 in ``fire``); no test was written for them here. At the pipe (``signoff/ssb_pipe.toml``, in CI at 837d633) the same checks read as before: all pass but the control mutants, 13 of 20, open. ``make eco-bench`` passed lock, design, bench, coverage and mutants at both levels with the regenerated bench patch. The gatesim check, which needs the final netlists, was not run on the new bench. The bench's twelve runs took 33.1 s of wall time together before the change, run alone, and 45.9 s after it, run beside the late change's bench and the fault copies; the ``test=regs`` run grew from 106,493 to 106,629 cycles.
+On the unchanged RTL at the same commit, ``signoff run signoff/ssb_top.toml --only lock,design,bench,coverage,mutants``: every check passed; bench 15 of 15 items, coverage 3 of 3, mutants 29 of 30 and 19 of 20 in control. The two survivors are in the distributor (general 23: ``take`` stuck at 1 in ``end else if (take)``, the skid register's load; control 93: ``active`` stuck at 1 in ``fire``); no test was written for them here. At the pipe (``signoff/ssb_pipe.toml``, in CI at 837d633) the same checks read as before: all pass but the control mutants, 13 of 20, open. ``make eco-bench`` passed lock, design, bench, coverage and mutants at both levels with the regenerated bench patch. The gatesim check needs the final netlists, which this machine's build folder did not hold. At commit 5f248e4 (the miss counters start at zero explicitly, so that a random fill of the bench's variables cannot hide their first lines) ``make -j2 gds-top`` built the pipe again from an empty build folder (its ECO stage's second round began at 596 violations, as p17's, and ended at 0; setup +21.0 ps and hold +5.3 ps in the stage's report, as p17), and ``signoff run -j 8 signoff/ssb_pipe.toml --only gatesim`` passed 24 of 24 items in 12 min: the twelve runs on the pipe's synthesized and final netlists, from three random starts and from all ones, with the top around them in RTL. The top's gatesim was not run, since the top's build had not reached its final database by the end of the session. ``.ci/run`` on a clean clone of 5f248e4: 11 passed, 0 failed, 24 min. The bench's twelve runs took 33.1 s of wall time together before the change, run alone, and 45.9 s after it, run beside the late change's bench and the fault copies; the ``test=regs`` run grew from 106,493 to 106,629 cycles.

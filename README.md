@@ -42,7 +42,7 @@ The design is not signed off. The last whole sign-off runs are p17 (pipe, SIGNOF
 
 The build machine was replaced on 2026-12-29, and the checkout at commit 8ba5d87's flow built p18 and t19 from an empty build folder: the pipe's ECO stage routed its second round differently from p17 (Open), as in an earlier rebuild whose DEF, SPEF, GDS and views then differed from p17's, and t19's database differs from t18's in its SHA-256. p18's whole sign-off run reads SIGNOFF OPEN on its control mutants alone and the late change on it SIGNOFF PASS, both with p17's figures; t19's whole run reads SIGNOFF OPEN with 28 checks passed, open on slack (the six hold items on `rst_n` alone, at t18's figures) and on the level check, as t18's; the whole run of the top on the late change's pipe reads SIGNOFF OPEN with 29 checks passed, its level check among them, open on the same six slack items and on the frozen check of the `tool:` row; and every scan chain of the four levels passes (runs, Release runs, Rebuild on a replaced machine). The figures in the table are p17's and t18's as recorded; the record check of each of the four runs finds its 15 figures within 2% of them.
 
-Commit 837d633 changes the bench, the interface note's wording of the write channel and the late change's bench patch, and no RTL, constraint or flow file, so the layouts and figures above stand. The whole sign-off runs above ran their bench, gatesim and mutants checks on the bench before it; on the new bench, CI's lock, design, bench, coverage and mutants checks pass at the top and at the pipe but for its control mutants (13 of 20, open as before), `make eco-bench` passes at both levels, and gatesim has not been run, since it needs the final netlists, which this machine's build folder does not hold (runs, Bench faults).
+Commit 837d633 changes the bench, the interface note's wording of the write channel and the late change's bench patch, and no RTL, constraint or flow file, so the layouts and figures above stand. The whole sign-off runs above ran their bench, gatesim and mutants checks on the bench before it; on the new bench, CI's lock, design, bench, coverage and mutants checks pass at the top and at the pipe but for its control mutants (13 of 20, open as before), `make eco-bench` passes at both levels, the pipe's gatesim passes 24 of 24 on a rebuild of the pipe at commit 5f248e4, and the top's gatesim has not been run on the new bench, since the top was not rebuilt to its final netlist on this machine (runs, Bench faults).
 
 Release 1.0 (git tag `v1.0`) goes out with these misses and is not signed off. Its databases are those of `make signoff SIGNOFF_FLAGS=--release` from a clean checkout with an empty build folder at commit c8bc237 (runs, Release runs), which rebuilt p17, t18 and the late change byte for byte in their netlists, DEF, GDS and views and read the same figures. Under the release bars, where a pending row excuses nothing, its verdicts are: `ssb_pipe` SIGNOFF FAIL (28 passed; mutants), `ssb_pipe_eco` **SIGNOFF PASS** (30 passed), `ssb_top` SIGNOFF FAIL (28 passed; slack on `rst_n`, levels), `ssb_top_eco` SIGNOFF FAIL (29 passed; slack on `rst_n`, and the frozen check of the `tool:` row). It took 9 h 21 min in two parts. The commits after c8bc237 change records, documents, the order of `make signoff`'s IR sum, and the flow cleanup below, which rebuilt the top from global route to its final database equal to t18's (runs, Release runs, Flow cleanup).
 
@@ -80,7 +80,7 @@ Open:
 - The frozen check of the top on the late change's pipe (row `ssb_top_eco:frozen`, reason `tool:`): the command stops it with `error run: frozen.start is the final layout itself`, because the ECO pipe's abstract equals the frozen pipe's and the top's database with it is the signed one byte for byte, as the plan asks. `make eco-frozen-top` (`tests/targets/eco_frozen.py`) stands in: it compares the two databases' SHA-256, passes on them and fails on a planted change (`make signoff-scripts-faults`). The run needs the machine to itself: its Python process reached 26 GB, and two starts beside t18's run were killed by the out-of-memory killer.
 - The ECO stage still gives its register-clock delay nets the names of their buffers, which the fix stage renames. Naming them in the ECO stage would change the built stages' nets, so it waits for the next build of both levels.
 - `flow/eco_insert.tcl` (the late change's insertion) keeps its own copies of the state report, placement record and legalization that `flow/reroute.tcl` now holds; its stage was not rebuilt with the shared ones, so they wait for its next build.
-- The pipe's ECO stage does not always repeat: from a detailed route whose SPEF equals p17's but whose database came from another global-route run, its second round's incremental route ended its first pass with 595 violations instead of p17's 596, and its SPEF, final DEF, GDS and timing views then differ from p17's (netlist and abstract equal), with the old script as with the new. A build from an empty build folder at commit 8ba5d87 gave 595 again, so the checkout now builds p18 and t19 rather than p17 and t18; p18's whole sign-off run reads p17's figures (runs, Release runs, Rebuild on a replaced machine). The cause was not traced.
+- The pipe's ECO stage does not always repeat: from a detailed route whose SPEF equals p17's but whose database came from another global-route run, its second round's incremental route ended its first pass with 595 violations instead of p17's 596, and its SPEF, final DEF, GDS and timing views then differ from p17's (netlist and abstract equal), with the old script as with the new. A build from an empty build folder at commit 8ba5d87 gave 595 again, so the checkout now builds p18 and t19 rather than p17 and t18; p18's whole sign-off run reads p17's figures (runs, Release runs, Rebuild on a replaced machine). A further build from an empty build folder on the next replaced machine, at commit 5f248e4 with the same flow, began that pass at 596, as p17 did; its files were not compared with p17's, which that machine did not hold (runs, Bench faults). The cause was not traced.
 - Clock nets route on M5 to M7 without a non-default rule: with double spacing on every clock net, global route stopped with `STA-0341` in t14.
 - Top mutants: the top passes (29 of 30, 19 of 20 in control, run on commit 837d633), but its two survivors in the distributor, general 23 (`take` stuck at 1 at the skid register's load) and control 93 (`active` stuck at 1 in `fire`), have no test that catches them and were not examined (runs, Bench faults).
 - Pipe mutants: 13 of 20 control mutants caught (bar 14); the survivors are equivalent under the interface rules in a scratch formal run.
